@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it and worked
+concrete cases through it. Each row below is a case that broke the plan as it
+then stood, with the fix that the specification now carries and the test or
+run that covers it. Where a covering run has not yet passed, the README's
+status table says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A row whose last own read comes before a coupled read of it moves east
+       early, the incoming block lands on its address, and the west
+       neighbour's coupled read then gets the wrong block.
+     - serious
+     - Row classes. Own-last rows go east in their write slot, coupled-last
+       rows are written locally and moved east after the last pass.
+       Processor 0 follows the same classes.
+     - Model proof of read-after-write and overwrite order over the slot
+       table (``make model``), bench runs bit exact against the model over
+       many steps.
+   * - R2
+     - With ``dec_ready`` low the hold also froze the framer's read port,
+       so the hold never dropped, and a beat taken by a registered
+       ``llr_ready`` in the first held cycle was lost.
+     - serious
+     - The hold stops only the decoding pipeline. LLR capture and the framer
+       side run on their own handshakes, and the output read port serves the
+       framer whenever it does not serve a coupled read.
+     - Bench runs ``stall`` (``dec_ready`` low for more than a step while
+       ``llr_valid`` stays high) and ``backpressure``.
+   * - R3
+     - A reset of one domain alone changed the configuration depending on
+       the apply toggle's history.
+     - serious
+     - Level-compare handshakes instead of edge detectors. A core reset
+       reloads the ring registers through an apply, a ring reset applies the
+       defaults, a ring status bit shows the core in reset.
+     - Bench runs ``core_reset`` and ``ring_reset`` with the request level at
+       0 and at 1, each with an access in the first cycle after the reset.
+   * - R4
+     - The late change moved the LLR capture registers off the frozen clock
+       tree, far from their leaf.
+     - serious
+     - Capture and ``llr_ready`` registers sit at the input stage's
+       north-east corner in both revisions. The change moves port buffers
+       and adds repeaters only.
+     - Floorplan check, and the late change's own sign-off run.
+   * - R5
+     - Hold on partition links failed when two neighbouring link banks sat
+       30 ps off their mean.
+     - serious
+     - Neighbouring link banks within 10 ps, fed from one trunk node, and
+       partition port budgets with minimum delays that assume it.
+     - Flat timing across the hierarchy at FF, every partition boundary.
+   * - R6
+     - The window ahead of the first block held whatever the memories
+       contained after reset.
+     - moderate
+     - Every PM, CSM and the output buffer are filled before the first step
+       (erasures after a reset, see S3), and the lanes clear their state.
+     - Gate-level runs from random and all-ones starts, bench start-up.
+   * - R7
+     - Configuration changed at a different cycle in each partition, so an
+       offset change between iterations subtracted another value than the
+       one added.
+     - moderate
+     - Configuration takes effect at a step boundary broadcast with
+       ``seq_apply``, and the check state stores offset-corrected minima.
+     - Bench run ``config``, bit exact against the model for the block that
+       ``APPLIED_BLOCK`` names.
+   * - R8
+     - The flop count and hold buffers exceeded the area estimate.
+     - moderate
+     - Sizes from the trial synthesis, macro clocks late so hold needs few
+       buffers, hold buffers counted on their own line.
+     - Trial synthesis counts and placed utilization in the run records.
+   * - R9
+     - The input stage's five macros stacked in one column were taller than
+       the row.
+     - moderate
+     - Two columns of three and two macros, 101 um tall.
+     - Floorplan check in CI.
+   * - R10
+     - The 13-cycle bound held only for a pass's first write-back.
+     - moderate
+     - The specification reads the bound as the loop latency to the first
+       write-back and states the 27-cycle distance of the last.
+     - Model check of both distances, and an RTL assertion on the first
+       write-back of every pass.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With two own circulants in every column, the sum of a block's checks
+       holds each own bit twice and every previous bit once, so it demands
+       even weight of the previous block, and no parity part is invertible.
+     - serious
+     - One column has three own circulants and no coupled one, another one
+       own and two coupled. Row and column weights are unchanged.
+     - The model builds the encoder from the inverted parity part and checks
+       every encoded block against all its checks.
+   * - S2
+     - A posterior rebuilt from a saturated 6-bit v2c is smaller than the
+       true one, and one contrary message then reverses a well supported
+       bit.
+     - serious
+     - Scaled LLRs are capped at 15 and stored check-to-variable magnitudes
+       at 8, so no v2c of real data saturates.
+     - The model asserts that no v2c of a real bit saturates in any case it
+       generates, and the bench compares bit exact.
+   * - S3
+     - After a core reset in mid-stream the fill presented the dropped
+       block's unknown bits as certain zeros.
+     - serious
+     - A core reset fills the window with erasures, and the output stage
+       answers them with 0. Known zeros are used only for the refill after a
+       flush when ``START`` announces an encoder start.
+     - Bench run ``core_reset`` against the model's erasure start.
+   * - S4
+     - After a flush the next stream's first block met flush blocks of
+       posterior 0 in three processors and got one useful iteration.
+     - moderate
+     - After the flushed blocks have left and the framer has taken them, the
+       fill is repeated before the next step.
+     - Bench run ``flush``, bit exact against the model's fresh start.
+   * - S5
+     - A reset of one side lost a pending status request, and the requester
+       waited for ever.
+     - moderate
+     - Both handshakes compare levels, so every difference left after a
+       reset is answered when it ends.
+     - Bench run ``both_resets`` (a reset in each cycle of a handshake).

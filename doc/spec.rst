@@ -1,0 +1,485 @@
+Forestay-FEC specification
+==========================
+
+Forestay-FEC is the soft-decision window decoder engine of the 800G coherent
+DSP. It decodes a rate-0.8 spatially coupled QC-LDPC code with layered offset
+min-sum. One engine is a row of seven units: the input stage ``u_input``, four
+identical window processors ``u_proc0`` to ``u_proc3`` (hardened partitions of
+the design ``window_proc``), the output stage ``u_output`` and the step
+sequencer ``u_seq``, which also holds the reset logic and the top node of the
+configuration ring. The top design is ``forestay_fec``.
+
+A coded block of 2,560 bits enters ``u_proc0``, moves one processor east at
+every block-step and leaves ``u_proc3`` after four iterations. The kit is
+ASAP7, the core clock ``clk`` runs at 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C) and the ring clock ``ring_clk`` at 100 MHz, asynchronous to ``clk``.
+
+The port and register level behaviour is given in the Forestay-FEC interface
+document. This document fixes the code, the number formats, the schedule, the
+floorplan and the clocking. The reference model in ``model/`` implements it bit
+for bit and generates the code tables and the slot table.
+
+Code
+----
+
+We use lifting size Z = 128. A block has 20 block columns (2,560 bits) and four
+layers of 128 checks (512 checks). Every layer holds 15 circulants: 10 on its
+own block's columns and 5 on the previous block's columns. A circulant of shift
+s joins check i of its layer to bit (i + s) mod 128 of its block column.
+
+The column weight is 3 and the row weight 15. Nearly every column sits in two
+layers of its own block and in one layer of the next block. Two columns differ,
+because with weight 2 in every column of the own part the sum of a block's 512
+checks contains each own bit twice and each bit of the previous block once.
+That would demand even weight of every previous block, and no parity part could
+be inverted. We therefore give one column three own circulants and no coupled
+one, and another column one own and two coupled circulants. Slot counts, row
+weight and column weight stay as above.
+
+Four of the 20 block columns carry the parity bits. The model chooses the base
+matrix, the shifts and the parity columns together with the schedule rules
+below, so that the 512 x 512 own part on the parity columns is invertible over
+GF(2). The encoder then computes each block's parity from its 2,048
+information bits and the previous block, block by block. The generated tables
+are listed in the code tables document (``doc/code_tables.rst``, written by
+``model/gen_tables.py``).
+
+Number formats
+--------------
+
+All values are two's complement and saturate symmetrically.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - width
+     - range
+   * - channel LLR on ``llr_data``
+     - 5 bits
+     - -16 to +15 (positive favours bit 0)
+   * - scaled LLR
+     - 5 bits
+     - -15 to +15
+   * - posterior (memory row element)
+     - 8 bits
+     - -127 to +127
+   * - variable-to-check message (v2c)
+     - 6 bits
+     - -31 to +31
+   * - check-to-variable magnitude
+     - 5 bits
+     - 0 to 8
+
+The input stage scales every LLR as ``sat15((llr * scale + 4) >>> 3)``, where
+``scale`` is a 4-bit ring register (default 8, a gain of 1.0) and ``>>>`` is an
+arithmetic shift. The scaled LLR is the first posterior of the bit.
+
+The cap of 8 on check-to-variable magnitudes keeps every v2c of real data
+inside its 6 bits: a scaled LLR plus two messages is at most 15 + 8 + 8 = 31.
+Without the cap a saturated v2c would rebuild a smaller posterior than the
+true one, and one contrary message could then reverse a well supported bit.
+Only the fill value +127 and the output stage's answers of +127 or -127
+saturate a v2c, and there the bit is known.
+
+Check state is 32 bits a check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - ``m1``, first minimum after offset and cap
+   * - 9:5
+     - ``m2``, second minimum after offset and cap
+   * - 13:10
+     - ``idx``, circulant index (0 to 14) of the first minimum
+   * - 28:14
+     - ``sgn``, sign of the v2c of circulant i at bit 14 + i (1 is negative)
+   * - 29
+     - ``unsat``, the parity of the signs of the 15 posteriors read
+   * - 31:30
+     - zero
+
+``m1 = min(max(min1 - offset, 0), 8)`` and likewise ``m2``, where ``offset`` is
+a 3-bit ring register (default 1). Storing corrected magnitudes keeps the
+check-to-variable value that is subtracted equal to the one that was added in
+the previous iteration, whatever the offset register does meanwhile. The
+all-zero word is the state of a check that has sent nothing.
+
+Layered update
+--------------
+
+One check is processed in one pass from its stored state and the 15
+posteriors that the pass reads. For circulant i (0 to 14, in the order of the
+pass's reads):
+
+- The old message is ``c2v_old(i) = s_old(i) * (i == idx ? m2 : m1)``, where
+  the sign is the parity of all 15 stored signs, exclusive-or the stored sign
+  of circulant i. A zero state gives 0.
+- ``v2c(i) = sat31(P(i) - c2v_old(i))``.
+- ``min1`` and ``min2`` are the two smallest ``|v2c(i)|``, ``idx`` the lowest
+  i that holds ``min1``, and ``sgn(i)`` is 1 where ``v2c(i) < 0``.
+- The new message is ``c2v_new(i)`` by the same rule from the new state, and
+  the new posterior is ``sat127(v2c(i) + c2v_new(i))``.
+- ``unsat`` is the exclusive-or of the sign bits of the 15 posteriors ``P(i)``
+  as read. A posterior of 0 counts as positive.
+
+The hard decision of a bit is 1 where its posterior is negative.
+
+Memory organization
+-------------------
+
+A memory row holds 64 lanes of 8 bits (512 bits). Rows are even/odd
+interleaved: row 2c + h of a block holds positions h, h + 2, ..., h + 126 of
+block column c, position h + 2k in lane k. A block is 40 rows (0 to 39).
+
+A pass serves half a layer: pass half h handles checks 2k + h in lane k. For a
+circulant of shift s on column c it reads row 2c + ((h + s) mod 2) and rotates
+it so that lane k receives element (k + floor((h + s) / 2)) mod 64. The
+forward shifter is a 64-way rotator of 8-bit elements by
+``rot = floor((h + s) / 2) mod 64``, and the reverse shifter rotates the
+updated row back by the same amount. The two passes of a layer read disjoint
+rows.
+
+Each processor holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organization
+   * - posterior memory (PM)
+     - 8 x fakeregfile_64x64
+     - 64 rows x 512 bits, lane k in bits 8k+7:8k, macro b holds lanes 8b to 8b+7
+   * - v2c FIFO
+     - 6 x fakeregfile_64x64
+     - 64 entries x 384 bits, lane k in bits 6k+5:6k
+   * - check-state memory (CSM)
+     - 1 x fakeram7_64x256
+     - 64 words of 8 checks, word 8j + q holds lanes 8q to 8q+7 of pass j
+
+The input stage holds two blocks of raw LLRs (ping-pong) in five
+fakeregfile_128x64 macros side by side (320-bit rows, lane k in bits
+5k+4:5k). Buffer half b uses rows 64b to 64b+39. The output stage holds the
+hard decisions of one block in a fakeregfile_64x64 (row r, lane k in bit k).
+
+Block-step schedule
+-------------------
+
+All processors, the input stage and the output stage run one slot table in
+lockstep. ``u_seq`` starts a step with ``seq_start``. Table time t counts from
+0 at the step's first posterior read, and a step lasts ``STEP_LEN`` cycles of
+table time. Times below are the clock edges at which a memory samples its
+inputs.
+
+A step is eight passes of 16 read slots, one layer half each, in the order that
+the table gives. A pass reads 15 rows, one a slot, and leaves its sixteenth
+slot free. Of the 15 reads, 10 are own reads from the processor's own PM and 5
+are coupled reads, which read the east neighbour's PM over the ``cpl_rd_``
+link. In the same slot the west neighbour reads our PM through ``srv_rd_``, so
+every PM read port serves one read a slot.
+
+Every update of a slot read at time t is written at t + 27, whatever its
+kind. The update of the pass's first read therefore lands 13 cycles after the
+pass's last read, and the last one 27 cycles after it. These are the two
+write-back distances. A 1R1W memory takes one row a cycle, and min-sum needs
+every read of a pass before the first write, so no schedule on these memories
+can make the last distance shorter. The loop latency of 13 cycles is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the pass's last read
+     - stage
+   * - 0
+     - PM samples the read address
+   * - 1
+     - serving partition's edge register (``srv_rd_data``), or own pad
+   * - 2
+     - reading partition's edge register (``cpl_rd_data``), or own pad
+   * - 3, 4
+     - forward shifter
+   * - 5
+     - lane v2c and minimum update
+   * - 6
+     - final minima, offset and cap
+   * - 7
+     - check-to-variable value and posterior add (v2c from the FIFO)
+   * - 8, 9
+     - reverse shifter
+   * - 10
+     - reading partition's edge register (``cpl_wb_``, ``fwd_out_``), or own pad
+   * - 11
+     - serving partition's edge register (``srv_wb_``, ``fwd_in_``), or own pad
+   * - 12
+     - PM write register (selects own, coupled or forwarded data)
+   * - 13
+     - PM samples the write of the pass's first slot
+
+Every row of a block is updated three times a step: twice by its own block's
+layers and once by a layer of the next block, which the west neighbour runs in
+a coupled slot. The table gives every row one class, the same in every
+processor:
+
+- An own-last row's last update of the step is an own update. Its result is
+  not written locally: it goes east on ``fwd_out_`` and is written at t + 27
+  into the same row of the east neighbour's PM, in the slot in which the
+  neighbour's own result for that row goes further east.
+- A coupled-last row is written locally when its coupled write-back lands, and
+  is moved east after the last pass by a move: a re-read at time t, sent on
+  ``fwd_out_`` unchanged and written into the east neighbour's PM at t + 5.
+  Processor 0 treats these rows the same way, although nothing writes them from
+  the west, so that row addresses stay in step across the row.
+
+Each PM write port therefore takes at most one write a cycle: an own result, a
+coupled write-back from the west (``srv_wb_``) or a forwarded row (``fwd_in_``).
+
+The model proves over the table that:
+
+- no row is read before the previous update of it has been written (a write at
+  edge w is seen by a read at w + 1 or later);
+- no row is overwritten by the incoming block before its last read, and no
+  coupled-last row before its move;
+- the CSM and every memory port take at most one access a cycle;
+- the first write-back of every pass is 13 cycles after its last read and the
+  last one 27;
+- ``STEP_LEN`` is at most 172.
+
+New check state of a pass leaves through the state packer. Its four 512-bit
+beats (16 checks each, beat b of pass j holding CSM words 8j + 2b and
+8j + 2b + 1) go east on ``fwd_out_`` with ``fwd_out_sel`` set, in link cycles
+that carry no posterior row, and are written into the east neighbour's CSM at
+the beat's time and the next cycle. That CSM has read the old state of the same
+pass before, because every pass's eight CSM reads happen in the 16 cycles
+before the pass's first v2c, into a staging register in each lane. The CSM
+does at most 16 accesses in any 16 cycles.
+
+The input stage is the west neighbour of processor 0. It sends the next block's
+rows as posteriors in the forwarding cycles, and zero check state in the state
+cycles. It issues no coupled reads and no write-backs. The output stage is the
+east neighbour of processor 3. It answers coupled reads from its buffer with
+posteriors of +127 (decision 0) or -127 (decision 1), or with 0 while it holds
+an erased fill block, drops coupled write-backs, stores the sign bits of every
+forwarded row, and counts the ``unsat`` bits of the forwarded check state.
+
+The table is generated by ``model/gen_tables.py`` into
+``rtl/slot_table_pkg.sv`` and ``doc/code_tables.rst``. It gives, for each table
+time t: the read kind (none, own, coupled, move), the row, the rotation, the
+own-last flag, the first and last read of a pass, the CSM read word, the
+staging load, and the link use at t (row, state beat and its index).
+
+``STEP_LEN`` is 8 x 16 = 128 read slots, plus the 28 cycles of the last pass's
+write-back, plus the move slots, and is at most 172. The forward link carries
+40 posterior rows and 32 state beats a step. The PM does 120 reads, 120 writes
+and the moves.
+
+Step sequence
+-------------
+
+``u_seq`` starts a step only when the input stage holds a complete block (or a
+flush block is due) and the previous step has ended. Steps can follow back to
+back, so a stream with no back-pressure decodes a block every ``STEP_LEN``
+cycles. 2,560 bits in 172 ns is 14.9 Gb/s coded, and the table's ``STEP_LEN``
+sets the measured figure.
+
+``u_seq`` tracks which processor holds a real block (one received on
+``llr_``) and which holds a fill or flush block. The output stage hands only
+real blocks to the framer, in arrival order. After reset four real blocks must
+arrive before the first one leaves, because a block leaves only at the end of
+its fourth step and a step needs an input block.
+
+When the output stage would overwrite a buffer row whose previous real decision
+the framer has not yet taken, it raises ``seq_hold``. The hold stops the
+decoding pipeline only (slot counters, processors with their PM, FIFO and CSM,
+the links, the input stage's forwarding reads, the output stage's forwarded
+writes and coupled reads) in the same cycle everywhere, two cycles after
+``u_output`` decides it. The pipeline registers and macros of the decoding
+path sit behind one clock gate in each unit whose enable is the registered
+inverse of the hold. LLR capture and the framer side keep running on their own
+handshakes, and the output stage's read port serves the framer in every cycle
+in which it does not serve a coupled read.
+
+Start-up, fill and flush
+------------------------
+
+After a core reset, before the first step, every PM writes 0 (an erasure) into
+all 64 rows, every CSM writes 64 zero words, the lanes clear their state
+registers, and the output buffer writes 64 zero rows and marks its block as
+erased. This takes 64 cycles on each port. A core reset in mid-stream cannot
+know the far encoder's state, so the window ahead of the first new block holds
+erasures, and the output stage answers their coupled reads with 0.
+
+A flush is a ring command. From the step boundary at which it takes effect,
+four steps run with erasure blocks (all LLRs 0, not real) in place of input
+blocks, which push the real blocks out of the window. Blocks that arrive
+meanwhile wait in the input buffer. When the last real block has been taken by
+the framer, the fill is repeated, with +127 (a known zero) where the ring
+register ``START`` announces an encoder start, else with 0. The next real block
+then decodes exactly as the first block after an encoder start from the zero
+state.
+
+Configuration and status
+------------------------
+
+The configuration ring runs through every partition: the top node in
+``u_seq``, then the ring nodes of ``u_proc0`` to ``u_proc3``, then the top's
+``ring_out_`` ports. Each node adds one ``ring_clk`` cycle. Frames and
+registers are in the interface document.
+
+Configuration takes effect only at a step boundary. A node's ring side keeps
+the ring registers and, on an apply, copies them into a held snapshot and
+changes its apply request level. The node's core side synchronizes that level
+(``sync_2ff``), and whenever the synchronized request differs from its own
+acknowledge level it captures the snapshot into its pending registers and sets
+the acknowledge level equal to it. The acknowledge level crosses back through a
+synchronizer, and the ring side keeps the snapshot unchanged while request and
+synchronized acknowledge differ. A second apply while one is pending is held
+(one deep) and issued when the first is acknowledged.
+
+``u_seq`` asserts ``seq_apply`` with the second ``seq_start`` after its own
+node captured an apply. Every node captures within a few ring cycles of the
+frame passing it, and two step starts are at least 154 cycles apart, so every
+node holds the new pending values by then. At ``seq_apply`` with
+``seq_start`` every unit takes its pending values into use. The first real
+block that enters processor 0 at or after that step is the first block decoded
+with the new values, and the status register ``APPLIED_BLOCK`` gives its
+number.
+
+Status crosses from the core to the ring by the same level handshake in the
+other direction. The core side captures its status into a held register
+whenever request and synchronized acknowledge are equal and then changes its
+request. The ring side copies the held status into its readable registers when
+the synchronized request differs from its acknowledge, then sets the
+acknowledge equal to it. The status in the ring registers is therefore at most
+a few ring cycles old.
+
+Because both handshakes compare levels rather than detect edges, a reset of
+either side alone leaves no request unanswered. A reset clears that side's
+levels, the other side sees a difference or none, and every difference is
+answered once the reset ends.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 1.0 ns
+     - everything but the ring side of the ring nodes
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring registers, snapshots and the ring sides of the handshakes
+
+``rst_n`` is synchronized once in ``u_seq`` (``reset_sync``, two stages) and
+sent to every unit through a reset pipeline of two stages, which each unit
+registers once more at its edge. Every unit therefore leaves reset in the same
+cycle, five cycles after ``rst_n`` rises. ``ring_rst_n`` is synchronized once in
+the ring domain in ``u_seq`` and registered once at each node. Both resets act
+synchronously, because ASAP7's scan flip-flop has no asynchronous reset.
+
+A core reset alone clears the engine, drops the blocks in flight, fills the
+window with erasures, and reloads the configuration: each node's ring side sees
+the core reset through a synchronizer and issues an apply of its ring registers
+after it ends, which ``u_seq`` takes at the first step. A ring status bit shows
+that the core is in reset. A ring reset alone returns the ring registers to
+their defaults and issues an apply of them when it ends, which the core takes
+two steps later as after any apply. During a ring reset the ring output is
+idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must clear
+   * - ``rst_n``
+     - 48 ``clk`` cycles, with ``clk`` running
+     - synchronizer and pipeline (5 cycles), and three ``ring_clk`` cycles so
+       that every ring node's synchronizer sees the core reset
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, with ``ring_clk`` running
+     - synchronizer (2 cycles) and the node registers (1 cycle)
+
+No port accepts a transfer while the logic behind it is in reset:
+``llr_ready`` and ``dec_valid`` are low during a core reset and the ring output
+is idle during a ring reset.
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
+(both at 1, both clocks at 10 ns). Scan is full scan with ASAP7's SDFH scan
+flip-flops and ICG clock gates whose SE pin takes ``scan_en``. In
+``test_mode`` the reset synchronizers pass the reset pins straight through. A
+chain never mixes clocks and never ends on a synchronizer's first stage.
+
+Partition ``window_proc`` has three ``clk`` chains and one ``ring_clk`` chain
+(``scan_in[3:0]``, ``scan_out[3:0]``, chain 3 on ``ring_clk``). The top has
+``scan_in[18:0]`` and ``scan_out[18:0]``: chains 4p to 4p + 3 are processor
+p's, chains 16 and 17 are the top's ``clk`` registers and chain 18 its
+``ring_clk`` registers.
+
+Wrappers
+--------
+
+Every macro, clock gate and synchronizer sits behind a wrapper of our own:
+``ram_1r1w_64x64``, ``ram_1r1w_128x64``, ``ram_1p_64x256``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``. The macro models in ``rtl/macros/`` are
+written from the LEF pins. A 1R1W macro reads at ``rclk`` when ``ren_in`` is
+high and keeps ``rdata_out`` otherwise, and writes at ``wclk`` the bits that
+``wmask_in`` enables when ``wen_in`` is high. A read and a write of one row at
+one edge return the old row. The write mask is tied on except in the input
+stage.
+
+Floorplan
+---------
+
+Partition ``window_proc`` is about 1.3:1 (taller than wide) at a starting
+utilization of 46% from the trial synthesis, routed on M1 to M6, with a third
+of the M6 tracks kept for the top spine by a routing blockage over the whole
+partition. Data flows west to east: west links, PM, forward shifter, lanes,
+reverse shifter, east links. The PM sits in the west third, the shifters in
+the east third under the east links, the lanes and the FIFO in the middle, and
+the CSM beside the lanes in the south-east. The macros' pins (all on one M4
+edge) face the logic that uses them. Link pins lie on the west and east edges,
+each east pin at the height of the west pin that it drives or reads in the
+neighbour, and the ring, clock, reset, sequencer and scan pins on the south
+edge.
+
+The top is a row of about 4:1: the input stage at the west end with its five
+macros in two columns of three and two (101 um tall, pins facing east), the
+four partitions at channels of at most 10 um, and the output stage at the east
+end. An 8 um south strip carries the ring, reset pipeline, scan and clock
+trunk, and a 12 um north strip with cell rows and power stays mostly free for
+the late change. The LLR capture and ``llr_ready`` registers sit at the input
+stage's north-east corner. Top routing is M1 to M7.
+
+The power grid has M1 and M2 followpins and M5 and M6 straps in the partition,
+reaching the macros' M4 straps through M5, with supply pins on M6. The top adds
+M7 straps joining the partitions' M6 straps, and its own grid in the end
+stages and strips. The static IR drop budget of 3% a rail is shared as 1.0% in
+the partition and 2.0% in the top.
+
+Sizes and margins
+-----------------
+
+The sizes below are the plan's estimates, and the trial synthesis replaces them
+(run records in ``runs/``).
+
+- Partition flip-flops: 3,116 edge register bits, 2,048 shifter stages, 2,048
+  pad bits on the own read and write paths, and about 120 bits of check state a
+  lane (staging, old, accumulating and final), so about 16,000.
+- Partition area at 46%: cells of about 0.09 um2 each plus 15 macros
+  (14 x 8.36 x 28.0 + 33.25 x 46.8 = 4,834 um2).
+- Setup: 1.0 ns at SS with 5% OCV and 30 ps uncertainty. Macros have a
+  typical view only and are derated 10%: clock to output 218 ps (240 ps
+  derated), setup 50 ps.
+- Hold: 8 ps uncertainty at FF. Neighbouring link banks are clocked within
+  10 ps of each other, and macro clock pins about 40 ps after the flops that
+  drive them, against the macros' 50 ps hold.
+- Partition ports: registered at both edges, 0.60 ns external maximum delay on
+  link ports, so each side keeps 0.40 ns.

@@ -1,0 +1,40 @@
+include = "signoff/forestay_fec.limits.toml"
+design = "designs/forestay_fec.json"
+
+[files]
+synth = "build/forestay_fec/synth/forestay_fec.v"
+def = "build/forestay_fec/final/forestay_fec.def"
+gds = "build/forestay_fec/final/forestay_fec.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "window_proc"
+lef = "build/window_proc/views/window_proc.lef"
+gds = "build/window_proc/final/window_proc.gds"
+lib = { slow = "build/window_proc/views/window_proc_slow.lib", fast = "build/window_proc/views/window_proc_fast.lib", typical = "build/window_proc/views/window_proc_typical.lib" }
+report = "build/signoff/window_proc/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/forestay_fec.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/forestay_fec.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
