@@ -134,10 +134,11 @@ block ends a block whatever ``llr_last`` says. A beat whose ``llr_last``
 disagrees with the count (high before the 80th beat, or low on it) sets the
 sticky bit ``STATUS.last_error`` and is otherwise taken as counted.
 
-``llr_ready`` is a register output. It is low during a core reset and while
-both input buffers are full. The input stage takes one beat in every two
-cycles at least while it has room, and it has room for one block while the
-processors decode, so a stream of blocks is never slowed down by it.
+``llr_ready`` is a register output. It is low during a core reset, for one
+cycle after every fourth beat (the end of a block column), and while the
+buffer half for the next block is full. A half fills in 100 cycles, and the
+processors take one block a step (163 cycles), so a stream of blocks is never
+slowed down by the input stage.
 
 Decoded output
 --------------
@@ -169,13 +170,23 @@ order and gaps are kept from input to output.
    * - 2:0
      - ``reg``: register index
 
-A node takes a frame whose ``node`` field is 0, and passes the header on with
-``node`` one lower (modulo 8), so each node sees its own frames at 0. On a
-read the target node replaces the two data bytes with the register's value.
-On a write it loads the register from them. An operation 3 frame writes the
-register at every node that has it, and its header passes unchanged. Writes
-to a read-only or absent register do nothing. Reads of an absent register
-return 0. Bits beyond a register's width read 0.
+Every node passes the header of an operation 1 or 2 on with ``node`` one
+lower (modulo 8), so each node sees its own frames at 0 and takes them. On a
+read the target node replaces the two data bytes with the register's value,
+both taken from one sample of the register when the low byte passes. On a
+write it loads the register from the low data byte (no writable register is
+wider than 8 bits), and the data bytes pass unchanged. Headers of operations
+0 and 3 pass every node unchanged, and an operation 3 frame writes the
+register at every node that has it. Writes to a read-only or absent register
+do nothing. Reads of ``CONTROL`` and of an absent register return 0. Bits
+beyond a register's width read 0.
+
+The top delays the ring input by three ``ring_clk`` cycles, as long as the
+synchronized ring reset takes to reach the nodes, so a byte in the first cycle
+after ``ring_rst_n`` rises is served. With one cycle in each of the five
+nodes, a byte leaves ``ring_out_data`` eight cycles after it entered.
+``ring_out_data`` keeps its last byte while ``ring_out_valid`` is low. A ring
+reset restarts the byte count, also in the middle of a frame.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +255,29 @@ handshake and are at most about eight ring cycles old.
 
 ``UNSAT_LAST`` counts the checks of the block whose ``unsat`` bit is set in
 its fourth iteration, that is, whose 15 posteriors as read in processor 3 have
-odd sign parity.
+odd sign parity. It is updated when the last state beat of a real block
+reaches the output stage. ``BLOCK_COUNT`` counts ``dec_last`` transfers and
+wraps at 16 bits.
+
+An apply is issued one ring cycle after the ``CONTROL`` write at the earliest,
+and its snapshot is taken when it is issued, so a held apply carries the ring
+writes made while it was held. A ``CONTROL`` write with the flush bit and
+without the apply bit does nothing. A flush request rides with the next apply
+that is issued, and held applies merge their flush requests. ``STATUS[1]``
+(apply pending) reads 1 from an apply until the core has acknowledged it, and
+from a ring reset until the defaults are acknowledged. The status registers
+are refreshed about every three ring cycles, and during a core reset
+``STATUS[3:2]``, ``APPLIED_BLOCK``, ``BLOCK_COUNT`` and ``UNSAT_LAST`` read 0
+from about three ring cycles after it starts.
+
+The values of an apply take effect with the second step start after the core
+captured it, and a later capture restarts that count. The first step after a
+core reset takes the reloaded values. ``APPLIED_BLOCK`` is the number of the
+first real block that the input stage sends at or after the step that took
+the values. Blocks that are complete in the input buffer when a flush is
+captured still enter the window first, then the four erasure steps follow at
+once. A flush captured while one is active is ignored, but the values of its
+apply are still taken.
 
 Requests that meet
 ------------------
