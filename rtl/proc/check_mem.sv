@@ -108,7 +108,7 @@ module check_mem (
   assign stage_data = bypass_valid ? bypass_word : read_data;
 
   // ASSERTIONS
-  port_single: assert property (@(posedge clk) disable iff (!rst_n)
+  port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones({fill, write_low, write_high, read}) <= 1);
 
 endmodule

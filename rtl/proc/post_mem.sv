@@ -81,10 +81,10 @@ module post_mem
   end
 
   // ASSERTIONS
-  write_port_single: assert property (@(posedge clk) disable iff (!rst_n)
+  write_port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones({fill, forward_write, writeback_write, own_write}) <= 1);
 
-  read_port_single: assert property (@(posedge clk) disable iff (!rst_n)
+  read_port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(serve_read && own_read));
 
 endmodule

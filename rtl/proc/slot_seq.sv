@@ -253,7 +253,7 @@ module slot_seq
   end
 
   // ASSERTIONS
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !start || (step_count == STEP_END));
 
   // The pipeline depths are built for these delays.
@@ -263,7 +263,7 @@ module slot_seq
   link_free_at_zero: assert property (@(posedge clk)
     slot_entry(8'd0).lk_kind == 2'd0);
 
-  first_read_index: assert property (@(posedge clk) disable iff (!rst_n)
+  first_read_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(update_valid && update_first) || (update_index == 4'd0));
 
 endmodule
