@@ -132,7 +132,8 @@ more likely.
 The input stage counts beats. The 80th beat since reset or since the previous
 block ends a block whatever ``llr_last`` says. A beat whose ``llr_last``
 disagrees with the count (high before the 80th beat, or low on it) sets the
-sticky bit ``STATUS.last_error`` and is otherwise taken as counted.
+sticky bit ``STATUS.last_error``, which only a core reset clears, and is
+otherwise taken as counted.
 
 ``llr_ready`` is a register output. It is low during a core reset, for one
 cycle after every fourth beat (the end of a block column), and while the
@@ -213,7 +214,7 @@ reset restarts the byte count, also in the middle of a frame.
      - ``START``
      - top
      - read, write
-     - [0] the next refill announces an encoder start
+     - [0] refills after a flush hold known zeros (an encoder start)
      - 0
    * - 3
      - ``OFFSET``

@@ -287,9 +287,12 @@ sets the measured figure.
 
 ``u_seq`` tracks which processor holds a real block (one received on
 ``llr_``) and which holds a fill or flush block. The output stage hands only
-real blocks to the framer, in arrival order. After reset four real blocks must
-arrive before the first one leaves, because a block leaves only at the end of
-its fourth step and a step needs an input block.
+real blocks to the framer, in arrival order. A block is forwarded into
+processor 0 during the step that the input stage sends it, is decoded in the
+next four steps, and leaves processor 3 at the end of the fourth. Block b
+therefore leaves at the end of the step that sends block b + 4, so five real
+blocks must arrive before the first one leaves, and the last four of a stream
+stay in the window until more blocks or a flush push them out.
 
 When the output stage would overwrite a buffer row whose previous real decision
 the framer has not yet taken, it raises ``seq_hold``. The hold stops the
@@ -408,8 +411,11 @@ idle.
      - synchronizer (2 cycles) and the node registers (1 cycle)
 
 No port accepts a transfer while the logic behind it is in reset:
-``llr_ready`` and ``dec_valid`` are low during a core reset and the ring output
-is idle during a ring reset.
+``llr_ready`` and ``dec_valid`` are low from the fifth ``clk`` edge after
+``rst_n`` falls until the engine leaves reset, five edges after it rises. The
+ring output is idle during a ring reset, and the ring input is delayed by the
+three cycles that the ring reset takes to reach the nodes, so a byte in the
+first ``ring_clk`` cycle after ``ring_rst_n`` rises is served.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1, both clocks at 10 ns). Scan is full scan with ASAP7's SDFH scan
