@@ -139,9 +139,13 @@ module llr_input
     end
   end
 
+  // One enable a quarter, because a part-select written at a variable base is
+  // read differently by the synthesis front end.
   always_ff @(posedge clk) begin
-    if (beat_valid && beat_index[1:0] != 2'd3) begin
-      odd_rows[QUARTER*beat_index[1:0] +: QUARTER] <= odd_quarter;
+    for (int q = 0; q < 3; q++) begin
+      if (beat_valid && beat_index[1:0] == 2'(q)) begin
+        odd_rows[QUARTER*q +: QUARTER] <= odd_quarter;
+      end
     end
   end
 

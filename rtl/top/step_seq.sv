@@ -83,6 +83,22 @@ module step_seq
     ring_delay_valid <= {ring_delay_valid[1:0], ring_in_valid};
   end
 
+  // STATUS INPUTS
+  // Two register stages, so that the status counters of the output stage at the
+  // east end of the row reach the ring node in the middle in two short hops.
+  logic        last_error_pipe [2];
+  logic [15:0] block_count_pipe [2];
+  logic [9:0]  unsat_last_pipe [2];
+
+  always_ff @(posedge clk) begin
+    last_error_pipe[0] <= in_last_error;
+    last_error_pipe[1] <= last_error_pipe[0];
+    block_count_pipe[0] <= out_block_count;
+    block_count_pipe[1] <= block_count_pipe[0];
+    unsat_last_pipe[0] <= out_unsat_last;
+    unsat_last_pipe[1] <= unsat_last_pipe[0];
+  end
+
   // RING TOP NODE
   logic [3:0]  scale_pending;
   logic        start_pending;
@@ -105,10 +121,10 @@ module step_seq
     .flush_pending        (flush_pending),
     .apply_captured       (apply_captured),
     .status_flush_active  (flush_active),
-    .status_last_error    (in_last_error),
+    .status_last_error    (last_error_pipe[1]),
     .status_applied_block (applied_block),
-    .status_block_count   (out_block_count),
-    .status_unsat_last    (out_unsat_last)
+    .status_block_count   (block_count_pipe[1]),
+    .status_unsat_last    (unsat_last_pipe[1])
   );
 
   // HOLD AND TABLE TIME
