@@ -1,0 +1,373 @@
+# SCAN FLOP SWAP
+# The kit's scan flops have QN only, like the plain flops that synthesis
+# maps to, so every stage of a chain inverts and the test patterns allow for it.
+proc swap_scan_flops {scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [$block findNet $scan_enable]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> edge drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+      error "no scan twin for $master_name"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach term {CLK D QN} {
+      dict set nets $term [[$inst findITerm $term] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {term net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $term] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  $enable_net setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+      error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+    }
+  }
+  puts "scan: $swapped flops swapped to scan flops"
+  return $swapped
+}
+
+# CLOCK OF A FLOP
+# Walks back from a clock pin through buffers, inverters and clock gates to
+# the port that drives it.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sort_by_x {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [inst_centre $inst] 0] $inst]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# A chain runs up and down an even number of columns across its slice, so
+# that it starts and ends near the south edge, where its scan ports are, and
+# each flop's neighbour in the chain is a neighbour on the die.
+proc column_loop_order {insts column_width} {
+  set sorted [sort_by_x $insts]
+  set x_low [lindex [inst_centre [lindex $sorted 0]] 0]
+  set x_high [lindex [inst_centre [lindex $sorted end]] 0]
+  set columns [expr {max(2, 2 * int(round(($x_high - $x_low) / (2.0 * $column_width))))}]
+  set step [expr {($x_high - $x_low) / double($columns) + 1}]
+  set keyed {}
+  foreach inst $sorted {
+    lassign [inst_centre $inst] x y
+    set column [expr {min($columns - 1, int(($x - $x_low) / $step))}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Cuts flops sorted west to east into chains of equal length, but moves a cut
+# to the widest gap within a quarter of a chain where that gap is wider than
+# gap_width, so that no chain spans an empty stretch such as a row of
+# partitions.
+proc chain_cuts {sorted count gap_width} {
+  set total [llength $sorted]
+  set cuts {0}
+  for {set part 1} {$part < $count} {incr part} {
+    set even [expr {$part * $total / $count}]
+    set reach [expr {$total / $count / 4}]
+    set best $even
+    set widest 0
+    for {set index [expr {$even - $reach}]} {$index <= $even + $reach} {incr index} {
+      set gap [expr {[lindex [inst_centre [lindex $sorted $index]] 0] - [lindex [inst_centre [lindex $sorted [expr {$index - 1}]]] 0]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set best $index
+      }
+    }
+    lappend cuts [expr {$widest > $gap_width ? $best : $even}]
+  }
+  lappend cuts $total
+  return $cuts
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst term} {
+  set iterm [$inst findITerm $term]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$term"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Takes a constant driver (a tie cell) off an output port's net.
+proc free_output_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+
+proc place_like {inst reference} {
+  lassign [inst_centre $reference] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Puts a port on the free track of its layer nearest below an instance, two
+# tracks clear of the other pins on the south edge.
+proc move_port_below {name inst} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+  set pitch [$layer getPitch]
+  set taken {}
+  foreach other [$block getBTerms] {
+    if {$other eq $bterm} {
+      continue
+    }
+    foreach bpin [$other getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] == [[$block getDieArea] yMin]} {
+          lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  lassign [inst_centre $inst] x y
+  set best ""
+  foreach track [[$block findTrackGrid $layer] getGridX] {
+    set clear 1
+    foreach used $taken {
+      if {abs($track - $used) < 2 * $pitch} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($track - $x) < abs($best - $x))} {
+      set best $track
+    }
+  }
+  place_pin -pin_name $name -layer [$layer getName] \
+    -location [list [ord::dbu_to_microns $best] 0] -force_to_die_boundary
+}
+
+# SCAN STITCH
+# chains: a list of {index clock}. The flops of one clock are cut west to east
+# into as many slices as that clock has chains, and each chain's scan ports
+# are moved under its two ends. A chain must not end on the first stage of a
+# synchronizer, whose capture would then reach the scan out port directly:
+# such a flop trades places with the one before it.
+proc stitch_scan_chains {chains sync_first_stage column_width out_buffer} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set buffer_master [$db findMaster $out_buffer]
+  set by_clock {}
+  foreach flop [scan_flops] {
+    set clock [clock_port_of [$flop findITerm CLK]]
+    if {$clock eq ""} {
+      error "scan: no clock port found for [$flop getName]"
+    }
+    dict lappend by_clock $clock $flop
+  }
+  set chain_clocks {}
+  foreach chain $chains {
+    dict lappend chain_clocks [lindex $chain 1] [lindex $chain 0]
+  }
+  dict for {clock flops} $by_clock {
+    if {![dict exists $chain_clocks $clock]} {
+      error "scan: [llength $flops] flops on $clock, which has no chain"
+    }
+  }
+  set column [ord::microns_to_dbu $column_width]
+  dict for {clock indices} $chain_clocks {
+    if {![dict exists $by_clock $clock]} {
+      error "scan: no flops on $clock"
+    }
+    set sorted [sort_by_x [dict get $by_clock $clock]]
+    set cuts [chain_cuts $sorted [llength $indices] [expr {4 * $column}]]
+    foreach index $indices first [lrange $cuts 0 end-1] next [lrange $cuts 1 end] {
+      set chain [column_loop_order [lrange $sorted $first [expr {$next - 1}]] $column]
+      if {[string match $sync_first_stage [[lindex $chain end] getName]]} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+      }
+      set previous [port_net "scan_in\[$index\]"]
+      foreach flop $chain {
+        [$flop findITerm SI] connect $previous
+        set previous [output_net $flop QN]
+      }
+      set out_net [port_net "scan_out\[$index\]"]
+      free_output_net $out_net
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $out_net
+      move_port_below "scan_in\[$index\]" [lindex $chain 0]
+      move_port_below "scan_out\[$index\]" [lindex $chain end]
+      place_like $buffer [lindex $chain end]
+      puts "scan: chain $index on $clock, [llength $chain] flops, ends at [[lindex $chain end] getName]"
+    }
+  }
+}
+
+# SCAN ENABLE TREE
+# Splits the loads of a net by halves along the wider side until each group
+# fits the fanout, drives each group from a buffer at its centre, and repeats
+# on the buffers until the root net itself fits.
+proc split_loads {iterms max_fanout} {
+  if {[llength $iterms] <= $max_fanout} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$wide >= $tall ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
+                 [split_loads [lrange $sorted $half end] $max_fanout]]
+}
+
+# The tree's buffers and nets are marked dont_touch, and so is the root from
+# the floorplan on, so that the placer's repairs neither chain the enable
+# through a deep string of buffers nor take the tree apart again.
+proc buffer_tree {net_name max_fanout buffer_name} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set buffer_master [$db findMaster $buffer_name]
+  set root [$block findNet $net_name]
+  $root setDoNotTouch 0
+  set built {}
+  set level 0
+  set added 0
+  while 1 {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $max_fanout} {
+      break
+    }
+    set group_index 0
+    foreach group [split_loads $loads $max_fanout] {
+      set name "${net_name}_tree_${level}_$group_index"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block $name]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [inst_centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm Y] connect $net
+      lappend built $buffer $net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr group_index
+      incr added
+    }
+    incr level
+  }
+  foreach object [concat $root $built] {
+    $object setDoNotTouch 1
+  }
+  puts "scan: $net_name tree of $added buffers in $level levels"
+  return $added
+}

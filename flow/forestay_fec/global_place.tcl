@@ -1,0 +1,25 @@
+source flow/common/kit.tcl
+source flow/common/scan.tcl
+source flow/forestay_fec/settings.tcl
+
+set layout_dir build/$design
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir $::env(LAYOUT_DIR)
+}
+set stage_dir $layout_dir/global_place
+file mkdir $stage_dir
+pin_threads
+
+open_stage $layout_dir/floorplan/$design.odb SS [concat $macro_masters [list $partition_dir/${partition}_ss.lib]] $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN STITCH
+stitch_scan_chains $scan_chains $sync_first_stage $scan_column $scan_out_buffer
+buffer_tree $scan_enable $scan_enable_fanout $scan_enable_buffer
+global_connect
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
