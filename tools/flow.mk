@@ -1,0 +1,132 @@
+# TOOLS
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+PYTHON ?= python3
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+EQCHECK_WALL_S ?= 3600
+
+LEVELS := window_proc forestay_fec
+
+# LIBRARIES
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS ?= LVT SLVT
+kit_libs = $(addprefix $(KIT_LIB)/asap7sc7p5t_, \
+  AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
+  SEQ_$(1)_SS_nldm_220123.lib SIMPLE_$(1)_SS_nldm_211120.lib.gz)
+# RVT supplies only the clock gate that the wrapper instantiates and the port driver of the
+# constraints. Left free, it took 92% of the cells and all but 4 ps of the slack, because
+# synthesis trades spare time for leakage.
+RVT_LIBS := $(addprefix $(KIT_LIB)/asap7sc7p5t_,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz)
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(call kit_libs,$(vt))) $(RVT_LIBS)
+
+MACROS_window_proc := fakeregfile_64x64 fakeram7_64x256
+MACROS_forestay_fec := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(KIT_LIB)/$(macro).lib) $(VIEWS_$(1))
+# Once the partition has a slow timing view, the top is built against it.
+VIEWS_forestay_fec = $(wildcard $(BUILD)/window_proc/views/window_proc_slow.lib)
+MACRO_OUTPUTS := fakeregfile_64x64:rdata_out fakeregfile_128x64:rdata_out fakeram7_64x256:rd_out
+
+# Flops without a scan twin and latches are barred, as are the kit's fractional cells, which
+# the stock platform bars to ease congestion, and the scan flops, which the layout swaps in
+# after the floorplan.
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* *_ASAP7_75t_R
+SYNTH_ALLOW ?= ICGx1_ASAP7_75t_R
+
+# Port budgets count from the mean clock arrival at the registers, so the estimate takes no
+# clock tree at the ports, where it would cost the edge registers 151 ps. The extra 5% of
+# derate is room for what placement and routing lose.
+SYNTH_FIGURES ?= latency 0 derate 0.05
+
+BLACKBOX_window_proc :=
+BLACKBOX_forestay_fec := window_proc
+
+# SOURCES
+# The design description gives the file list; before it exists, packages go first. The macro
+# models are for simulation only, since synthesis takes the macros from their Liberty.
+design_files = $(filter-out rtl/macros/%,$(shell jq -r '.files[]' designs/$(1).json 2>/dev/null))
+RTL_PACKAGES := $(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv)
+RTL_window_proc ?= $(or $(call design_files,window_proc), \
+  $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/ring/*.sv rtl/proc/*.sv)))
+RTL_forestay_fec ?= $(or $(call design_files,forestay_fec), \
+  $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/common/*.sv rtl/ring/*.sv rtl/proc/*.sv rtl/top/*.sv)))
+
+# SYNTHESIS
+define synth_level
+$(BUILD)/$(1)/synth/$(1).v: $$(RTL_$(1)) $$(wildcard flow/constraints/$(1).*.sdc) tools/synth.tcl tools/flow.mk
+	rm -rf $(BUILD)/$(1)/synth
+	mkdir -p $(BUILD)/$(1)/synth
+	/usr/bin/time -f '%e s wall, %U s user, %M kB peak' -o $(BUILD)/$(1)/synth/time.txt \
+	  $(GATESYN) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
+	  -top $(1) -out $(BUILD)/$(1)/synth -sdc flow/constraints/$(1).func.sdc \
+	  -libs '$(SYNTH_LIBS)' -macros '$$(call macro_libs,$(1))' -rtl '$$(RTL_$(1))' \
+	  -blackbox '$(BLACKBOX_$(1))' -dont_use '$(SYNTH_DONT_USE)' -threads $(THREADS) \
+	  -figures '$(SYNTH_FIGURES)' -allow '$(SYNTH_ALLOW)' > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/synth/synth.log; false; }
+	grep -h 'FLOW-040\|PROOF-001' $(BUILD)/$(1)/synth/synth.log
+	cat $(BUILD)/$(1)/synth/time.txt
+
+$(BUILD)/$(1)/synth/summary.txt: $(BUILD)/$(1)/synth/$(1).v tools/cell_summary.py
+	$(PYTHON) tools/cell_summary.py $(BUILD)/$(1)/synth/cell_usage.txt $$< \
+	  $(addprefix --macro ,$(MACRO_OUTPUTS)) $(addprefix --blackbox ,$(BLACKBOX_$(1))) > $$@
+	cat $$@
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+counts-$(1): $(BUILD)/$(1)/synth/summary.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# EQUIVALENCE
+empty :=
+yaml_list = $(subst $(empty) ,$(comma) ,$(strip $(foreach item,$(1),'$(item)')))
+comma := ,
+
+# The top's reference holds x, a constant and a read past the end of the output stage's
+# 40-entry flag vector, so there any value of the netlist is taken. The partition needs none.
+GOLDEN_X_window_proc ?= free
+GOLDEN_X_forestay_fec ?= dont_care
+
+# The checker refuses inputs beside its job and paths through links, so it runs in the level's
+# real folder with the netlist and reference one folder down.
+define equiv_level
+$(BUILD)/$(1)/eqcheck/job.yaml: $(BUILD)/$(1)/synth/$(1).v tools/flow.mk
+	mkdir -p $(BUILD)/$(1)/eqcheck
+	{ echo "input_paths:"; \
+	  echo "  - ['synth/reference/$(1).v', 'synth/reference/$(1).v.boxes']"; \
+	  echo "  - ['synth/$(1).v', 'synth/reference/$(1).v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(call yaml_list,$(SYNTH_LIBS) $$(call macro_libs,$(1)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $(GOLDEN_X_$(1))"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, ring_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['synth/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: 'eqcheck/report.json'"; \
+	} > $$@
+
+$(BUILD)/$(1)/eqcheck/pass: $(BUILD)/$(1)/eqcheck/job.yaml
+	rm -f $$@
+	cd $$$$(realpath $(BUILD)/$(1)) && /usr/bin/time -f '%e s wall, %M kB peak' -o eqcheck/time.txt \
+	  $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.log 2>&1 \
+	  || { tail -30 eqcheck/eqcheck.log; false; }
+	tail -5 $(BUILD)/$(1)/eqcheck/eqcheck.log
+	cat $(BUILD)/$(1)/eqcheck/time.txt
+	touch $$@
+
+equiv-$(1): $(BUILD)/$(1)/eqcheck/pass
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+
+.PHONY: $(foreach stage,synth counts equiv,$(addprefix $(stage)-,$(LEVELS)))
+
+# LAYOUT
+# One layout script a session, with the thread count pinned so that runs repeat.
+PNR_RUN ?= $(LAYPNR) -threads $(THREADS) -no_splash -exit
