@@ -245,6 +245,7 @@ module dec_output
   logic [WINDOW-1:0] window_row;
   logic [5:0]        window_addr [WINDOW];
   logic [ROWS-1:0]   full;          // row holds a real decision that the framer has not read
+  logic [ROWS-1:0]   pending_rows;  // rows that the window writes
   logic              conflict;
 
   always_ff @(posedge decode_clk) begin
@@ -262,14 +263,25 @@ module dec_output
     window_addr[WINDOW-1] <= slot_next.lk_addr;
   end
 
-  always_comb begin
-    conflict = 1'b0;
-    for (int i = 0; i < WINDOW; i++) begin
-      if (window_row[i] && full[window_addr[i]]) begin
-        conflict = 1'b1;
+  // The window's rows are decoded into a mask at the same edge as the window
+  // itself, so that the request is one AND-OR deep and its register can sit
+  // beside the buffer.
+  always_ff @(posedge decode_clk) begin
+    if (!rst_q) begin
+      pending_rows <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        logic hit;
+        hit = slot_next.lk_kind == 2'd1 && slot_next.lk_addr == 6'(r);
+        for (int i = 1; i < WINDOW; i++) begin
+          hit = hit || (window_row[i] && window_addr[i] == 6'(r));
+        end
+        pending_rows[r] <= hit;
       end
     end
   end
+
+  assign conflict = |(full & pending_rows);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -430,12 +442,18 @@ module dec_output
   end
 
   // STATUS
+  // The last beat's transfer is registered before the count, so that dec_ready
+  // reaches one flop and not the 16-bit adder.
+  logic last_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
+      last_taken <= 1'b0;
       block_count <= 16'd0;
       idle <= 1'b0;
     end else begin
-      if (dec_valid && dec_ready && dec_last) begin
+      last_taken <= dec_valid && dec_ready && dec_last;
+      if (last_taken) begin
         block_count <= block_count + 16'd1;
       end
       idle <= full == '0 && fifo_count == 3'd0 && !frame_done && !dec_valid;
