@@ -22,6 +22,46 @@ sdc = ["flow/constraints/window_proc.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/window_proc.shift.sdc"]
 
+# PORT BUDGETS
+# The link, sequencer and reset ports are registered at both ends, so each side keeps
+# 0.40 ns of the cycle. The minimum delays assume the 10 ps between neighbouring link banks.
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "shift"]
+input_ns = [0.01, 4.0]
+output_ns = [-0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in[3]"
+modes = ["func"]
+input_ns = [0.01, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out[3]"
+modes = ["func"]
+output_ns = [-0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.01, 4.0]
+output_ns = [-0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.01, 0.6]
+output_ns = [-0.02, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -7,7 +7,7 @@ set block_lefs build/window_proc/abstract/window_proc.lef
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # FLOORPLAN
-set row_ratio 0
+set row_ratio 4.0
 set core_margin 1.08
 set south_strip 8.64
 set north_strip 12.42
