@@ -130,3 +130,51 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
 # LAYOUT
 # One layout script a session, with the thread count pinned so that runs repeat.
 PNR_RUN ?= $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# EQUIVALENCE OF THE PLACED PARTITION
+# The last netlist of the landing flow (after scan and global placement) against the RTL.
+# Layout repair may use every Vt, so all are read. The scan outputs are taken off both
+# sides and scan_en and test_mode held at 0, which is functional mode.
+PLACED_VTS := LVT SLVT RVT
+PLACED_LIBS := $(foreach vt,$(PLACED_VTS),$(call kit_libs,$(vt))) $(call macro_libs,window_proc)
+PLACED_EQ := $(BUILD)/window_proc/eqplaced
+
+$(PLACED_EQ)/in/net.v: $(BUILD)/window_proc/global_place/window_proc.odb flow/common/write_netlist.tcl tools/drop_ports.py
+	mkdir -p $(PLACED_EQ)/in
+	DB=$< NETLIST=$(PLACED_EQ)/placed.v $(PNR_RUN) flow/common/write_netlist.tcl > $(PLACED_EQ)/write_netlist.log 2>&1 \
+	  || { tail -20 $(PLACED_EQ)/write_netlist.log; false; }
+	$(PYTHON) tools/drop_ports.py $(PLACED_EQ)/placed.v $@ window_proc scan_out
+
+$(PLACED_EQ)/in/ref.v: $(RTL_window_proc) tools/flow.mk
+	mkdir -p $(PLACED_EQ)/in
+	$(GATESYN) ref --top window_proc $(addprefix --lib ,$(PLACED_LIBS)) --remove-port scan_out \
+	  --findings $(PLACED_EQ)/ref.findings -o $@ $(RTL_window_proc) > $(PLACED_EQ)/ref.log 2>&1 \
+	  || { tail -20 $(PLACED_EQ)/ref.log; false; }
+
+$(PLACED_EQ)/job.yaml: $(PLACED_EQ)/in/net.v $(PLACED_EQ)/in/ref.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'window_proc'"; \
+	  echo "verilog_design2_top: 'window_proc'"; \
+	  echo "liberty_files: [$(call yaml_list,$(PLACED_LIBS))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, ring_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	} > $@
+
+$(PLACED_EQ)/pass: $(PLACED_EQ)/job.yaml
+	rm -f $@
+	cd $$(realpath $(PLACED_EQ)) && /usr/bin/time -f '%e s wall, %M kB peak' -o time.txt \
+	  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; false; }
+	tail -1 $(PLACED_EQ)/eqcheck.log
+	cat $(PLACED_EQ)/time.txt
+	touch $@
+
+equiv-window_proc-placed: $(PLACED_EQ)/pass
+.PHONY: equiv-window_proc-placed
