@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 include tools/flow.mk
 include flow/common/layout.mk
 
-.PHONY: all model vectors lint bench early ci signoff clean
+.PHONY: all model model-check vectors lint bench mutants early landing-checks-fail ci signoff clean
 
 all: model
 
@@ -16,6 +16,11 @@ model:
 	$(MODEL_ENV) $(PYTHON) model/check_table.py --self-test
 	$(MODEL_ENV) $(PYTHON) model/self_test.py
 	$(MODEL_ENV) $(PYTHON) model/ber.py
+
+# The tables, the prover and the model's self-tests, and the committed tables must
+# equal those that the generator writes.
+model-check: model
+	git diff --exit-code -- rtl/slot_table_pkg.sv doc/code_tables.rst model/code_data.py
 
 vectors:
 	$(MODEL_ENV) $(PYTHON) model/gen_vectors.py
@@ -32,12 +37,30 @@ bench:
 	$(SIGNOFF) run signoff/forestay_fec.toml --only lock,design,bench --out build/signoff/forestay_fec.bench
 	$(SIGNOFF) run signoff/window_proc.toml --only lock,design,bench --out build/signoff/window_proc.bench
 
+mutants:
+	$(SIGNOFF) run signoff/forestay_fec.toml --only mutants -j 8 --out build/signoff/forestay_fec.mutants
+	$(SIGNOFF) run signoff/window_proc.toml --only mutants -j 8 --out build/signoff/window_proc.mutants
+
 # CONSTRAINTS BEFORE ROUTING
 early: $(BUILD)/window_proc/global_place/window_proc.def $(BUILD)/forestay_fec/synth/forestay_fec.v
 	$(SIGNOFF) run signoff/window_proc.toml --early $(BUILD)/window_proc/global_place/window_proc.def \
 	  --out build/signoff/window_proc.early
 	$(SIGNOFF) run signoff/forestay_fec.toml --early $(BUILD)/forestay_fec/synth/forestay_fec.v \
 	  --out build/signoff/forestay_fec.early
+
+# Each check that stops the landing flow must fail on a spoiled copy of the placed partition.
+landing-checks-fail: $(BUILD)/window_proc/global_place/window_proc.odb flow/common/landing_checks_fail.tcl
+	SCRATCH=$(BUILD)/window_proc/landing_fail $(PNR_RUN) flow/common/landing_checks_fail.tcl \
+	  > $(BUILD)/window_proc/landing_fail.log 2>&1 || { tail -20 $(BUILD)/window_proc/landing_fail.log; false; }
+	grep -F 'every landing check failed on its bad input' $(BUILD)/window_proc/landing_fail.log
+
+# LANDING
+# The function at both levels with mutants, the flow through global placement of the
+# partition with its checks, equivalence of that netlist with the RTL, the constraints of
+# every level, and the floorplan and scan check with its failing input.
+ci: model-check bench mutants synth-forestay_fec window_proc-global-place landing-checks-fail \
+    equiv-window_proc-placed early check-floorplan check-floorplan-fails
+	@echo "ci: every landing check passed"
 
 clean:
 	rm -rf build/*

@@ -23,3 +23,9 @@ global_connect
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
+
+# LANDING CHECKS
+source flow/common/landing_checks.tcl
+check_constraints $func_sdc
+check_macros
+check_supplies {VDD VSS}
