@@ -69,13 +69,20 @@ class Block:
         self.kind = kind
 
 
-def check_update(p, m1, m2, idx, sgn, offset):
-    """Layered offset min-sum update of one pass for all lanes; p is 15 x 64."""
+def check_update(p, m1, m2, idx, sgn, offset, real=None):
+    """Layered offset min-sum update of one pass for all lanes; p is 15 x 64.
+
+    real marks the reads of real blocks: with the caps on scaled LLRs and on the
+    stored magnitudes their v2c can never saturate, and an assertion holds that.
+    """
     index = np.arange(READS)[:, None]
     parity = np.bitwise_xor.reduce(sgn, axis=0)
     sign_old = sgn ^ parity
     mag_old = np.where(index == idx, m2, m1)
     c2v_old = np.where(sign_old, -mag_old, mag_old)
+    if real is not None:
+        exact = p - c2v_old
+        assert not np.any(np.abs(exact[real]) > 31), "a v2c of a real bit saturates"
     v2c = sat(p - c2v_old, 31)
 
     mag = np.abs(v2c)
@@ -160,16 +167,21 @@ class Engine:
                 block = self.window[p]
                 east = self.window[p + 1] if p + 1 < PROCESSORS else None
                 rows = []
+                real = []
                 for kind, row, _rot in reads:
                     if kind == KIND_OWN:
                         rows.append(block.pm[row])
+                        real.append(block.real)
                     elif east is not None:
                         rows.append(east.pm[row])
+                        real.append(east.real)
                     else:
                         rows.append(self.output.answer(row))
+                        real.append(False)
                 p_in = np.stack([np.roll(r, -rot) for r, (_k, _row, rot) in zip(rows, reads)])
                 st = block.state
-                out = check_update(p_in, st.m1[j], st.m2[j], st.idx[j], st.sgn[j], self.offsets[p])
+                out = check_update(p_in, st.m1[j], st.m2[j], st.idx[j], st.sgn[j], self.offsets[p],
+                                   np.array(real))
                 results.append(out)
             for p in range(PROCESSORS):
                 block = self.window[p]

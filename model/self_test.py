@@ -182,6 +182,21 @@ def test_window(seed=3, blocks=10, ebn0=3.5):
     return True
 
 
+def test_saturation_assertion():
+    """The assertion on real v2c values must fire on a posterior beyond the caps."""
+    zeros = np.zeros(decoder.LANES, dtype=np.int64)
+    signs = np.zeros((decoder.READS, decoder.LANES), dtype=bool)
+    p = np.full((decoder.READS, decoder.LANES), 5, dtype=np.int64)
+    real = np.ones(decoder.READS, dtype=bool)
+    decoder.check_update(p, zeros, zeros, zeros, signs, 1, real)
+    p[3, 7] = 40
+    try:
+        decoder.check_update(p, zeros, zeros, zeros, signs, 1, real)
+    except AssertionError:
+        return True
+    return False
+
+
 def main():
     rng = np.random.default_rng(11)
     results = [
@@ -190,6 +205,7 @@ def main():
         ("row layout", test_rows(rng)),
         ("check update", test_check_update(rng)),
         ("window against flat decoder", test_window()),
+        ("saturation assertion fails on a bad input", test_saturation_assertion()),
     ]
     for name, ok in results:
         print(f"self_test: {name}: {'PASS' if ok else 'FAIL'}")
