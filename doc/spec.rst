@@ -298,8 +298,10 @@ When the output stage would overwrite a buffer row whose previous real decision
 the framer has not yet taken, it raises ``seq_hold``. The hold stops the
 decoding pipeline only (slot counters, processors with their PM, FIFO and CSM,
 the links, the input stage's forwarding reads, the output stage's forwarded
-writes and coupled reads) in the same cycle everywhere, two cycles after
-``u_output`` decides it. The pipeline registers and macros of the decoding
+writes and coupled reads) in the same cycle everywhere. Every unit takes the
+hold two edges after ``u_output`` registers its request, and its clock gate
+suppresses the third, so the output stage looks four table times ahead at the
+rows that the link will write. The pipeline registers and macros of the decoding
 path sit behind one clock gate in each unit whose enable is the registered
 inverse of the hold. LLR capture and the framer side keep running on their own
 handshakes, and the output stage's read port serves the framer in every cycle

@@ -1,0 +1,92 @@
+Runs
+====
+
+One line a run that decided something. Times are at SS (0.63 V, 100 C) with 5% OCV
+and 30 ps setup uncertainty, ideal clocks before the clock tree. The records beside
+this table give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - window_proc
+     - synthesis
+     - +6 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 65,141 cells, 14,673.5 um2
+     - ``r01_trial_synthesis.rst``
+   * - r01
+     - forestay_fec
+     - synthesis
+     - +17 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 17,445 cells, 4,093.5 um2
+     - ``r01_trial_synthesis.rst``
+   * - r02 outward
+     - window_proc
+     - global route
+     - +9.9
+     - 0
+     - +0.1
+     - 102 tracks on 99 gcells
+     - not run
+     - 158.98 x 206.82 um die, 52.0% placed
+     - ``r02_macro_arrangement.rst``
+   * - r02 facing
+     - window_proc
+     - global route
+     - -51.1
+     - -106.8
+     - n/a
+     - 172 tracks on 165 gcells
+     - not run
+     - same die
+     - ``r02_macro_arrangement.rst``
+   * - r03 3.14:1
+     - forestay_fec
+     - global route
+     - +15.5
+     - 0
+     - -7.3 (placed)
+     - 0
+     - not run
+     - 715.39 x 227.88 um die
+     - ``r03_top_row.rst``
+   * - r03 4:1 before
+     - forestay_fec
+     - placement
+     - -96.0
+     - -526.7
+     - -9.8
+     - not run
+     - not run
+     - 914.11 x 227.88 um die
+     - ``r03_top_row.rst``
+   * - r03 4:1 after
+     - forestay_fec
+     - placement
+     - +93.0
+     - 0
+     - -9.6
+     - not run
+     - not run
+     - 914.11 x 227.88 um die
+     - ``r03_top_row.rst``
+
+Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.
