@@ -276,6 +276,48 @@ write-back, plus the move slots, and is at most 172. The forward link carries
 40 posterior rows and 32 state beats a step. The PM does 120 reads, 120 writes
 and the moves.
 
+Pipeline timing
+---------------
+
+Every unit registers ``seq_start`` once at its edge, so all units capture it at
+the same edge E0, and table time t is the edge E0 + 4 + t. While the hold is
+active table time stops. For a read at table time t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - t - 2
+     - request leaves the reader's ``cpl_rd_`` register (or the first own pad)
+   * - t - 1
+     - request in the server's ``srv_rd_`` register (or the second own pad),
+       which drives the PM read port
+   * - t
+     - PM samples the read address
+   * - t + 1 to t + 4
+     - edge registers and forward shifter, as in the loop table
+   * - t + 5
+     - v2c registered and written to the FIFO entry t mod 64
+   * - t + 21
+     - posterior add, with the v2c read back from the FIFO
+   * - t + 24
+     - result in the reader's ``cpl_wb_`` or ``fwd_out_`` register (or own pad)
+   * - t + 27
+     - the PM that holds the row samples the write
+
+A move read at t goes from the PM output through ``fwd_out_`` at t + 2 and the
+east ``fwd_in_`` register at t + 3, and the east PM samples it at t + 5. A state
+beat that the table places at link time W leaves the sender's lanes into
+``fwd_out_data`` at W - 3 (check of lane 16b + m in bits 32m+31:32m,
+``fwd_out_sel`` high, ``fwd_out_addr`` = 4 x pass + b), and the receiver writes
+CSM words 8 x pass + 2b at W and 8 x pass + 2b + 1 at W + 1. A staging read of
+CSM word w at T loads the staging registers of lanes 8(w mod 8) to 8(w mod 8) + 7
+at T + 1, and every lane copies staging to its old state at P_j + 4, before the
+pass's first v2c. The staging reads of pass 0 lie in the tail of the previous
+step, so the staging registers hold across a gap between steps and are cleared
+by the fill.
+
 Step sequence
 -------------
 
