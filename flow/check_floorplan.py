@@ -492,9 +492,47 @@ class Checker:
         missing = [name for name in flops if name not in visited]
         self.expect(not missing, "%d flops are in no chain (%s)" % (len(missing), " ".join(missing[:3])))
 
+    # SHAPE
+    def check_shape(self):
+        x1, y1, x2, y2 = self.layout.die
+        width, height = x2 - x1, y2 - y1
+        if self.level == "window_proc":
+            ratio = height / width
+            self.expect(1.2 <= ratio <= 1.4, "die %.2f x %.2f um is %.2f:1 tall, not about 1.3:1" % (width, height, ratio))
+            print("shape: %.2f x %.2f um, %.2f:1 tall" % (width, height, ratio))
+            return
+        ratio = width / height
+        self.expect(3.6 <= ratio <= 4.4, "die %.2f x %.2f um is a row of %.2f:1, not about 4:1" % (width, height, ratio))
+        partitions = sorted((self.box(name) for name, component in self.layout.components.items()
+                             if component["master"] == "window_proc"), key=lambda box: box[0])
+        self.expect(len(partitions) == 4, "%d partitions placed, not 4" % len(partitions))
+        channels = [right[0] - left[2] for left, right in zip(partitions, partitions[1:])]
+        for channel in channels:
+            self.expect(0 < channel <= 10.0, "channel of %.2f um between partitions" % channel)
+        inputs = [self.box(name) for name, component in self.layout.components.items()
+                  if component["master"] == "fakeregfile_128x64"]
+        columns = defaultdict(list)
+        for box in inputs:
+            columns[round(box[0], 2)].append(box)
+        heights = sorted((len(boxes) for boxes in columns.values()), reverse=True)
+        self.expect(heights == [3, 2], "input macros in columns of %s, not 3 and 2" % heights)
+        tallest = max((max(b[3] for b in boxes) - min(b[1] for b in boxes) for boxes in columns.values()), default=0)
+        macro_east = max((box[2] for box in inputs), default=x1)
+        capture = [self.box(name) for name in self.layout.components
+                   if "u_input.u_capture" in name and FLOP.match(self.layout.components[name]["master"])]
+        self.expect(len(capture) > 0, "no capture register found")
+        middle = (y1 + y2) / 2
+        stray = [box for box in capture if box[0] < macro_east or box[1] < middle or box[2] > partitions[0][0]]
+        self.expect(not stray, "%d of %d capture registers outside the input stage's north-east corner" % (len(stray), len(capture)))
+        print("shape: %.2f x %.2f um, a row of %.2f:1, channels %s um" %
+              (width, height, ratio, ", ".join("%.2f" % channel for channel in channels)))
+        print("input stage: macro columns of %s, %.1f um tall, %d capture registers in its north-east corner" %
+              (heights, tallest, len(capture)))
+
     def run(self):
         placed = all(component["status"] != "UNPLACED" for component in self.layout.components.values())
         print("%s: %d components, %s" % (self.level, len(self.layout.components), "placed" if placed else "not placed"))
+        self.check_shape()
         self.check_utilization()
         self.check_macros(placed)
         self.check_pins()
