@@ -34,8 +34,8 @@ lint:
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run signoff/forestay_fec.toml --only lock,design,bench --out build/signoff/forestay_fec.bench
-	$(SIGNOFF) run signoff/window_proc.toml --only lock,design,bench --out build/signoff/window_proc.bench
+	$(SIGNOFF) run signoff/forestay_fec.toml --only lock,design,bench,coverage --out build/signoff/forestay_fec.bench
+	$(SIGNOFF) run signoff/window_proc.toml --only lock,design,bench,coverage --out build/signoff/window_proc.bench
 
 mutants:
 	$(SIGNOFF) run signoff/forestay_fec.toml --only mutants -j 8 --out build/signoff/forestay_fec.mutants

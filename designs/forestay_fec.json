@@ -80,7 +80,7 @@
       "+test=config",
       "+test=flush",
       "+test=flush +start=0",
-      "+test=ring",
+      "+test=ring +gain=12",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

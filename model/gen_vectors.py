@@ -34,7 +34,9 @@ the values change to scale 6 and offset 2 and in ``config_back`` to scale 8 and
 offset 1, and the suffix ``_k<k>`` names the first block decoded with the new
 values (the files without a suffix have no change). ``flush`` sends 8 blocks,
 flushes, sends 8 more from an encoder start and flushes again. Its refill holds
-known zeros (``START`` = 1), or erasures for the ``_erased`` files.
+known zeros (``START`` = 1), or erasures for the ``_erased`` files. ``gain``
+decodes 12 blocks with scale 12 and offset 1 from the start, so that scaled LLRs
+reach the +15 and -15 limits.
 """
 
 
@@ -126,7 +128,7 @@ def main():
     args = parser.parse_args()
     table = slot_table.load(args.package)
 
-    for name in ("mixed", "workload", "config", "config_back", "flush"):
+    for name in ("mixed", "workload", "config", "config_back", "flush", "gain"):
         shutil.rmtree(os.path.join(args.out, name), ignore_errors=True)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "README.rst"), "w") as f:
@@ -162,6 +164,11 @@ def main():
         outs = decode_flush(table, llrs_a, llrs_b, known)
         write_case(folder, llrs_a + llrs_b if known else None, outs, suffix=suffix)
         summary(f"flush{suffix}", blocks_a + blocks_b, outs)
+
+    blocks, llrs = stream(606, [CONFIG_LEVEL] * 12)
+    outs = decode(table, llrs, start=(12, 1))
+    write_case(os.path.join(args.out, "gain"), llrs, outs)
+    summary("gain", blocks, outs)
 
 
 if __name__ == "__main__":

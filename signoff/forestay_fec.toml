@@ -83,3 +83,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[coverage.exclude]]
+module = "check_mem"
+text = ["if (clash) begin"]
+reason = "the model proves over the slot table that no staging read meets a state beat write, and the fill runs only between steps, when no pass reads the CSM"

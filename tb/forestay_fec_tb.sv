@@ -208,6 +208,7 @@ module forestay_fec_tb;
   int  core_last_low = 0;
   bit  core_judging = 1'b0;
   bit  core_quiet = 1'b0;        // the synchronized reset holds every unit
+  int  core_lead = 5;            // edges from rst_n to the ports, 3 in test mode
   int  core_reset_left = 64;
   int  core_resets_done = 0;
   bit  ready_error_shown = 1'b0;
@@ -280,7 +281,7 @@ module forestay_fec_tb;
     // The pin is synchronized in two stages, piped in two and registered at each unit,
     // so the ports answer five cycles late, one cycle of slack is allowed on each side.
     core_quiet = core_judging && ((!rst_n && core_low >= 8) ||
-                                  (rst_n && core_high <= 5 && core_last_low >= 8));
+                                  (rst_n && core_high <= core_lead && core_last_low >= 8));
     if (!core_quiet) begin
       ready_error_shown = 1'b0;
       valid_error_shown = 1'b0;
@@ -757,12 +758,26 @@ module forestay_fec_tb;
     load_case(name);
     load_expected("dec.hex", "unsat.hex");
     power_on();
+    if (name == "mixed") apply_at_top_only();
     start_stream(blocks_in, 0);
     wait_all_out(stream_limit(blocks_in));
     wait_cycles(400);
     check_counters(1'b0);
     if (name == "workload") report_block_cycles();
     settle_and_finish();
+  endtask
+
+  // Only the top node applies. The processors keep their pending offset of 1, although
+  // their ring registers hold 5 and a SCALE write with bit 0 set passed their nodes,
+  // which have no SCALE.
+  task automatic apply_at_top_only();
+    reg_write_all(RegOffset, 16'h0005);
+    reg_write_all(RegScale, 16'h0009);
+    reg_write(0, RegScale, 16'h0008);
+    reg_write(0, RegControl, 16'h0001);
+    for (int node = 1; node < RingNodes; node++)
+      reg_expect(node, RegOffset, 16'h0005, 16'hFFFF, "OFFSET");
+    wait_ring_cycles(20);
   endtask
 
   task automatic report_block_cycles();
@@ -961,12 +976,24 @@ module forestay_fec_tb;
     reg_expect(3, RegOffset, 16'h0002, 16'hFFFF, "OFFSET");
     wait_ring_cycles(20);
 
-    // the stream decodes with 6 and 2 until a ring reset brings the defaults back
+    // A ring reset and then two applies of 6 and 2 leave every apply request level
+    // high, so that the long ring reset below drops a level that the core has
+    // acknowledged, and the core answers it during the reset.
+    ring_reset(4);
+    reg_write_all(RegScale, 16'h0006);
+    reg_write_all(RegOffset, 16'h0002);
+    apply_all();
+    wait_ring_cycles(10);
+    apply_all();
+    wait_ring_cycles(20);
+
+    // The stream decodes with 6 and 2 through a ring reset of more than two steps,
+    // and takes the defaults only with the apply that follows the reset.
     expected_known = 1'b0;
     start_stream(blocks_in, 70);
     wait_in_beats(5 * BeatsIn, stream_limit(6) * 2);
     blocks_at_reset = llr_accepted / BeatsIn;
-    ring_reset(4);
+    ring_reset(100);
     reg_expect(0, RegScale, 16'h0008, 16'hFFFF, "SCALE");
     wait_cycles(700);
     read_applied_block(first_block);
@@ -1052,6 +1079,9 @@ module forestay_fec_tb;
   task automatic test_flush();
     logic [15:0] value;
     int tries;
+    bit flush_held;
+    // The run with an erased refill flushes during a hold unless told otherwise.
+    if (!$value$plusargs("flush_held=%d", flush_held)) flush_held = start_flag == 0;
     load_case("flush");
     if (start_flag != 0) load_expected("dec.hex", "unsat.hex");
     else load_expected("dec_erased.hex", "unsat_erased.hex");
@@ -1060,16 +1090,32 @@ module forestay_fec_tb;
     if (start_flag != 0) reg_write(0, RegStart, 16'h0001);
     reg_expect(0, RegStart, 16'(start_flag != 0), 16'hFFFF, "START");
 
-    // Stream A is flushed once its fourth block has left, when its last one is surely
-    // in the window, whichever step a block leaves at.
     start_stream(8, 0);
-    wait_out_beats(4 * BeatsOut, stream_limit(8));
-    wait_cycles(50);
-    // The second flush follows at once, so that it meets the first at its step boundary
-    // or while it runs, and must be ignored.
-    void'(ring_post(header(OpWrite, 0, RegControl), 16'h0003));
-    reg_write(0, RegControl, 16'h0003);
-    wait_flush_active();
+    if (flush_held) begin
+      // The framer stops in the middle of block 1, so the decoder holds in the step
+      // that sends block 6, while block 7 is still filling its input half. The flush
+      // is captured with block 7 whole and waiting, and block 7 must still enter the
+      // window ahead of the erasure steps.
+      wait_out_beats(BeatsOut + 10, stream_limit(8));
+      dec_stall_left = 1000000;
+      wait_in_beats(8 * BeatsIn, stream_limit(8));
+      wait_cycles(50);
+      void'(ring_post(header(OpWrite, 0, RegControl), 16'h0003));
+      reg_write(0, RegControl, 16'h0003);
+      wait_flush_active();
+      if (out_beats >= 2 * BeatsOut) fail("the framer stall did not hold the decoder");
+      dec_stall_left = 0;
+    end else begin
+      // Stream A is flushed once its fourth block has left, when its last one is surely
+      // in the window, whichever step a block leaves at.
+      wait_out_beats(4 * BeatsOut, stream_limit(8));
+      wait_cycles(50);
+      // The second flush follows at once, so that it meets the first at its step boundary
+      // or while it runs, and must be ignored.
+      void'(ring_post(header(OpWrite, 0, RegControl), 16'h0003));
+      reg_write(0, RegControl, 16'h0003);
+      wait_flush_active();
+    end
 
     // stream B waits in the input buffer until the refill is done
     wait_out_beats(7 * BeatsOut + 1, stream_limit(8));
@@ -1104,12 +1150,48 @@ module forestay_fec_tb;
     end
   endtask
 
+  // In test mode the reset synchronizers pass rst_n straight through, so llr_ready
+  // follows it two edges sooner than in func mode, in both directions.
+  task automatic test_mode_reset();
+    int low_at;
+    int high_at;
+    if (llr_ready !== 1'b1 || dec_valid !== 1'b0) fatal("the engine is not idle before the test-mode reset");
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_lead = 3;
+    core_reset_start(48, 1'b0);
+
+    // samples counted from the first one that sees the pin low, then high
+    do @(posedge clk_probe); while (rst_n);
+    low_at = 0;
+    for (int sample = 1; !rst_n; sample++) begin
+      if (low_at == 0 && llr_ready === 1'b0) low_at = sample;
+      @(posedge clk_probe);
+    end
+    high_at = 0;
+    for (int sample = 1; sample <= 20 && high_at == 0; sample++) begin
+      if (llr_ready === 1'b1) high_at = sample;
+      @(posedge clk_probe);
+    end
+    $display("[%0.2f ns] test-mode reset: llr_ready low at sample %0d of the reset, high at sample %0d after it",
+             $realtime, low_at, high_at);
+    if (low_at != 5 || high_at != 5)
+      fail($sformatf("in test mode llr_ready fell at sample %0d and rose at sample %0d, expected 5 and 5",
+                     low_at, high_at));
+    @(negedge clk);
+    test_mode = 1'b0;
+    core_lead = 5;
+    wait_ring_cycles(20);
+  endtask
+
   task automatic test_ring();
     logic [15:0] value;
+    int gain;
     load_case("mixed");
     expected_known = 1'b1;
     blocks_out = 0;
     power_on();
+    test_mode_reset();
 
     // reset values everywhere, and frames for no node
     expect_reset_values(1'b0);
@@ -1196,6 +1278,21 @@ module forestay_fec_tb;
     wait_ring_cycles(15);
     reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after a core reset");
     llr_flip_beats.delete();
+
+    // a gain above 1, reloaded by a core reset, saturates the scaled LLRs at +15
+    if ($value$plusargs("gain=%d", gain)) begin
+      load_case("gain");
+      load_expected("dec.hex", "unsat.hex");
+      reg_write(0, RegScale, 16'(gain));
+      reg_write_all(RegOffset, 16'h0001);
+      core_reset(48, 1'b0);
+      wait_ring_cycles(20);
+      reg_expect(0, RegScale, 16'(gain), 16'hFFFF, "SCALE");
+      start_stream(blocks_in, 0);
+      wait_all_out(stream_limit(blocks_in));
+      wait_cycles(400);
+      check_counters(1'b0);
+    end
     settle_and_finish();
   endtask
 

@@ -1,0 +1,177 @@
+`timescale 1ns/1ps
+
+module forestay_fec_xcheck_tb;
+
+  localparam int BeatsIn = 80;
+  localparam int Blocks = 5;
+  localparam int CoreResetCycles = 48;
+  localparam int RingResetCycles = 4;
+  localparam int IdleCycles = 600;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [159:0] llr_data = '0;
+  logic         llr_valid = 1'b0;
+  logic         llr_last = 1'b0;
+  logic         llr_ready;
+  logic [63:0]  dec_data;
+  logic         dec_valid;
+  logic         dec_last;
+  logic         dec_ready = 1'b1;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_valid;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [18:0]  scan_in = '0;
+  logic [18:0]  scan_out;
+
+  forestay_fec dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .llr_data       (llr_data),
+    .llr_valid      (llr_valid),
+    .llr_last       (llr_last),
+    .llr_ready      (llr_ready),
+    .dec_data       (dec_data),
+    .dec_valid      (dec_valid),
+    .dec_last       (dec_last),
+    .dec_ready      (dec_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // CLOCKS
+  always #0.5 clk = !clk;
+
+  initial begin
+    #3.3;
+    forever #5 ring_clk = !ring_clk;
+  end
+
+  // RESETS
+  // Both are low from time 0 for exactly their minimum length.
+  int core_edges = 0;
+  int ring_edges = 0;
+  bit core_checked = 1'b0;
+  bit ring_checked = 1'b0;
+
+  always @(negedge clk) begin
+    core_edges++;
+    if (core_edges == CoreResetCycles) rst_n = 1'b1;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_edges++;
+    if (ring_edges == RingResetCycles) ring_rst_n = 1'b1;
+  end
+
+  // The core ports are defined from the fifth clk edge of the reset, the ring
+  // output from the fourth ring_clk edge, and both are checked from a little later.
+  always @(posedge clk) begin
+    if (core_edges >= 6) core_checked = 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_edges >= 4) ring_checked = 1'b1;
+  end
+
+  // CHECKS
+  int errors = 0;
+  int core_samples = 0;
+  int ring_samples = 0;
+  int valid_beats = 0;
+  int last_beats = 0;
+  bit llr_taken = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("[%0.2f ns] ERROR: %s", $realtime, message);
+  endfunction
+
+  // Flop outputs read at a rising edge still hold their values from before it.
+  always @(posedge clk) begin
+    llr_taken = llr_valid && llr_ready === 1'b1;
+    if (core_checked) begin
+      core_samples++;
+      if ($isunknown(llr_ready)) fail($sformatf("llr_ready is %b", llr_ready));
+      if ($isunknown(dec_valid)) fail($sformatf("dec_valid is %b", dec_valid));
+      if ($isunknown(dec_last)) fail($sformatf("dec_last is %b", dec_last));
+      if (dec_valid === 1'b1 && $isunknown(dec_data)) fail("dec_data is unknown while valid");
+      if (dec_valid === 1'b1 && dec_ready) valid_beats++;
+      if (dec_valid === 1'b1 && dec_ready && dec_last === 1'b1) last_beats++;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_checked) begin
+      ring_samples++;
+      if ($isunknown(ring_out_valid)) fail($sformatf("ring_out_valid is %b", ring_out_valid));
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) fail("ring_out_data is unknown while valid");
+    end
+  end
+
+  // TRAFFIC
+  logic [159:0] llr_mem [40 * BeatsIn];
+  int           beat = 0;
+  bit           sending = 1'b0;
+
+  always @(negedge clk) begin
+    if (llr_taken) beat++;
+    llr_valid = sending && beat < Blocks * BeatsIn;
+    llr_data = llr_valid ? llr_mem[beat] : '0;
+    llr_last = llr_valid && beat % BeatsIn == BeatsIn - 1;
+  end
+
+  task automatic ring_frame(logic [7:0] head, logic [15:0] data);
+    logic [7:0] bytes [3];
+    bytes = '{head, data[7:0], data[15:8]};
+    foreach (bytes[i]) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  initial begin
+    $readmemh("tests/cases/mixed/llr.hex", llr_mem);
+    wait (rst_n && ring_rst_n);
+    repeat (IdleCycles) @(posedge clk);
+
+    // status read of the top node and an apply of the defaults everywhere
+    ring_frame({2'd2, 3'd0, 3'd4}, 16'h0000);
+    ring_frame({2'd3, 3'd0, 3'd0}, 16'h0001);
+
+    // five blocks, so that the first leaves the window
+    sending = 1'b1;
+    wait (last_beats == 1);
+    repeat (100) @(posedge clk);
+
+    $display("[%0.2f ns] %0d core and %0d ring samples checked, %0d input beats, %0d output beats",
+             $realtime, core_samples, ring_samples, beat, valid_beats);
+    if (valid_beats != 40) fail($sformatf("%0d output beats, expected one block of 40", valid_beats));
+    if (errors != 0) $fatal(1, "XCHECK FAIL: %0d errors", errors);
+    $display("XCHECK PASS");
+    $finish;
+  end
+
+  initial begin
+    #40000;
+    $fatal(1, "XCHECK FAIL: watchdog, %0d output beats", valid_beats);
+  end
+
+endmodule
