@@ -18,37 +18,53 @@ reads differently. It is now one enable a quarter.
 
 The second run passed both bars (at least 26 of 30 mutants over all modules and 14
 of 20 in control logic), in 509 s with 8 cores. Five mutants were set aside by the
-tool's rule (RAM pins while idle, scan mode). Seven survived:
+tool's rule (RAM pins while idle, scan mode). Each survivor was then traced from
+the RTL to the ports, and one of them was reachable:
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - level, mutant
      - change
-     - reading
-   * - 22
+     - finding
+   * - top 22
      - a macro's write clock inverted in the input stage
-     - the write data and address are registered a cycle earlier and never read
-       in the same cycle, so no port shows it in a simulation without delays
-   * - 90
+     - writes half a cycle early from the same registers, and no row is read
+       within a cycle of its write, so no port shows it
+   * - top 90
      - ``u_proc0.u_slot.read_own`` stuck at 1
-     - processor 0 is never read by a west neighbour, so its read port is free
-       in every coupled slot
-   * - 92
+     - processor 0 has no west reader, so the extra reads are never sampled
+   * - top 92
      - ``u_proc2.u_pm.own_write`` stuck at 1 in the write-data select
-     - selects data only for cycles without a write
-   * - 96
-     - a reset value of ``u_proc3.u_slot.kind_stage`` inverted
-     - the fill overwrites whatever it starts
-   * - 103
+     - loads data only in cycles that write nothing
+   * - top 96, partition 106
+     - the reset of one ``kind_stage`` register removed
+     - the stray write meets the fill, which has the write port, and is dropped
+   * - top 103
      - ``kind_stage[8] == KIND_COUPLED`` stuck at 1 in lane 0's final load
-     - a pass ends only on a read, so the load is taken anyway
-   * - 105
-     - ``u_proc2.u_csm.clash`` inverted as the bypass register's load
-     - the bypass is read only on a clash, which the slot table excludes
-   * - 107
-     - a constant in ``u_proc0.u_pm.write_enable``
-     - the held write register rewrites its own row with the same data
+     - every pass end is an own or coupled read
+   * - top 105
+     - ``u_proc2.u_csm.clash`` inverted as the bypass load
+     - the bypass is read only on a clash, which the table proof excludes
+   * - top 107, partition 91
+     - a write enable stuck at 1 in a PM whose other writers are tied off
+     - rewrites the last row with its own data
+   * - top 9
+     - one row left out of the newest hold look-ahead entry
+     - the row written one table time later raises the same request in the
+       same cycle, because the framer takes rows in order
+   * - partition 97
+     - the snapshot loaded when no apply is issued
+     - the core captures within three clk cycles, before the next ring edge
+   * - partition 13
+     - a register index bit stuck at 0 in the apply decode
+     - reachable: a ``SCALE`` write acted as an apply at a processor. The
+       ``mixed`` run now writes OFFSET and SCALE everywhere and applies only at
+       the top node, and catches it
 
-These readings are not proofs. Each survivor is still open for a better test where
-one can show it at the ports, and the list is kept in the README until then.
+With the new tests the draw gives 28 of 30 and 14 of 20 (the bar) at the top,
+and 30 of 30 and 17 of 20 in the partition. The unreachable survivors are
+readings from the RTL, not proofs.
+
+Coverage with the added gain case (scale 12, LLRs at +15 and -15) is 100% of
+lines and of branches at both levels, with one exclusion: the CSM clash branch.
