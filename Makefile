@@ -55,11 +55,13 @@ landing-checks-fail: $(BUILD)/window_proc/global_place/window_proc.odb flow/comm
 	grep -F 'every landing check failed on its bad input' $(BUILD)/window_proc/landing_fail.log
 
 # LANDING
-# The function at both levels with mutants, the flow through global placement of the
-# partition with its checks, equivalence of that netlist with the RTL, the constraints of
-# every level, and the floorplan and scan check with its failing input.
+# The function at both levels with coverage and mutants, the flow through global
+# placement of the partition with its checks, equivalence of that netlist with the RTL,
+# the constraints of every level, the floorplan and scan check with its failing input,
+# the four-state reset check and the scan shift through every chain.
 ci: model-check bench mutants synth-forestay_fec window_proc-global-place landing-checks-fail \
-    equiv-window_proc-placed early check-floorplan check-floorplan-fails
+    equiv-window_proc-placed early check-floorplan check-floorplan-fails xcheck \
+    scan-shift-window_proc scan-shift-forestay_fec
 	@echo "ci: every landing check passed"
 
 clean:
