@@ -19,21 +19,23 @@ proc read_kit_lefs {macros} {
 }
 
 # Cell libraries go first, because the first one read sets the time unit (ps).
-proc read_kit_libs {corner macros} {
+# scene: the name of a corner from define_corners, where several are loaded.
+proc read_kit_libs {corner macros {scene ""}} {
   global platform_dir vt_tags
   set lib_dir $platform_dir/lib/NLDM
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach tag $vt_tags {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       foreach file [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*] {
-        read_liberty $file
+        read_liberty {*}$options $file
       }
     }
   }
   foreach macro $macros {
     if {[file exists $macro]} {
-      read_liberty $macro
+      read_liberty {*}$options $macro
     } else {
-      read_liberty $lib_dir/$macro.lib
+      read_liberty {*}$options $lib_dir/$macro.lib
     }
   }
 }
@@ -54,6 +56,20 @@ proc pin_threads {} {
     set threads $::env(PNR_THREADS)
   }
   set_thread_count $threads
+}
+
+# Opens a saved stage with the slow and the fast corner side by side, so
+# that repairs see setup at SS and hold at FF together. The kit's macros have
+# a typical view only, which serves both corners.
+proc open_stage_corners {database slow_macros fast_macros sdc} {
+  global dont_use_cells
+  define_corners slow fast
+  read_kit_libs SS $slow_macros slow
+  read_kit_libs FF $fast_macros fast
+  read_db $database
+  read_sdc $sdc
+  use_kit_parasitics
+  set_dont_use $dont_use_cells
 }
 
 # Opens the database that an earlier stage saved, for timing at one corner.

@@ -16,8 +16,9 @@ define layout_step
 endef
 
 .PHONY: window_proc-floorplan window_proc-global-place window_proc-place window_proc-global-route \
-  window_proc-abstract window_proc-arrangements forestay_fec-floorplan forestay_fec-place \
-  forestay_fec-global-route layout-pictures check-floorplan check-floorplan-fails
+  window_proc-abstract window_proc-arrangements window_proc-cts window_proc-route window_proc-final \
+  window_proc-views forestay_fec-floorplan forestay_fec-place forestay_fec-global-route forestay_fec-cts \
+  forestay_fec-route forestay_fec-final layout-pictures check-floorplan check-floorplan-fails
 
 # PARTITION
 $(PARTITION_DIR)/floorplan/window_proc.odb: $(PARTITION_DIR)/synth/window_proc.v $(PARTITION_FLOORPLAN)
@@ -36,6 +37,56 @@ $(PARTITION_DIR)/global_route/window_proc.odb: $(PARTITION_DIR)/place/window_pro
 $(PARTITION_DIR)/abstract/window_proc.lef: $(PARTITION_DIR)/place/window_proc.odb flow/window_proc/abstract.tcl
 	$(call layout_step,flow/window_proc/abstract.tcl)
 
+CLOCK_SCRIPTS := flow/common/clock.tcl flow/common/scan.tcl flow/common/ports.tcl
+$(PARTITION_DIR)/cts/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb flow/window_proc/cts.tcl \
+  flow/window_proc/settings.tcl $(CLOCK_SCRIPTS) flow/window_proc/paths.tcl $(REPORTS)
+	$(call layout_step,flow/window_proc/cts.tcl)
+
+$(PARTITION_DIR)/route/window_proc.odb: $(PARTITION_DIR)/cts/window_proc.odb flow/window_proc/route.tcl \
+  flow/window_proc/settings.tcl
+	$(call layout_step,flow/window_proc/route.tcl)
+
+# FINAL LAYOUT
+# The GDS is merged from the routed DEF and the cells' layouts. The macros
+# have no layout and stay empty cells.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_VTS := R L SL
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+EMPTY_CELLS := fake.*
+
+$(PARTITION_DIR)/final/window_proc.def: $(PARTITION_DIR)/route/window_proc.odb
+	@mkdir -p $(dir $@)
+	cp $(PARTITION_DIR)/route/window_proc.def $@
+
+$(PARTITION_DIR)/final/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) $(PARTITION_MACRO_LEFS) --reference-dir $(dir $@)
+
+$(PARTITION_DIR)/final/window_proc.gds: $(PARTITION_DIR)/final/window_proc.def $(PARTITION_DIR)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=window_proc -rd in_def=$< \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(PARTITION_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)gds.log 2>&1 || (tail -n 30 $(dir $@)gds.log; false)
+
+# TIMING VIEWS AND ABSTRACT
+# Each corner's view is written in a session of its own, with only that
+# corner's libraries loaded.
+VIEW_CORNERS := slow:SS typical:TT fast:FF
+$(PARTITION_DIR)/views/window_proc.lef: $(PARTITION_DIR)/route/window_proc.odb flow/window_proc/abstract.tcl
+	@mkdir -p $(dir $@)
+	for pair in $(VIEW_CORNERS); do \
+	  ABSTRACT_STAGE=route VIEW_DIR=views VIEW_NAME=$${pair%%:*} VIEW_CORNER=$${pair##*:} \
+	    $(PNR_RUN) flow/window_proc/abstract.tcl > $(dir $@)abstract_$${pair%%:*}.log 2>&1 \
+	    || { tail -n 30 $(dir $@)abstract_$${pair%%:*}.log; exit 1; }; \
+	done
+
+window_proc-cts: $(PARTITION_DIR)/cts/window_proc.odb
+window_proc-route: $(PARTITION_DIR)/route/window_proc.odb
+window_proc-final: $(PARTITION_DIR)/final/window_proc.def $(PARTITION_DIR)/final/window_proc.gds
+window_proc-views: $(PARTITION_DIR)/views/window_proc.lef
 window_proc-floorplan: $(PARTITION_DIR)/floorplan/window_proc.odb
 window_proc-global-place: $(PARTITION_DIR)/global_place/window_proc.odb
 window_proc-place: $(PARTITION_DIR)/place/window_proc.odb
@@ -58,7 +109,7 @@ window_proc-arrangements: $(PARTITION_DIR)/synth/window_proc.v $(PARTITION_FLOOR
 	done
 
 # TOP
-$(TOP_DIR)/floorplan/forestay_fec.odb: $(TOP_DIR)/synth/forestay_fec.v $(PARTITION_DIR)/abstract/window_proc.lef $(TOP_FLOORPLAN)
+$(TOP_DIR)/floorplan/forestay_fec.odb: $(TOP_DIR)/synth/forestay_fec.v $(PARTITION_DIR)/views/window_proc.lef $(TOP_FLOORPLAN)
 	$(call layout_step,flow/forestay_fec/floorplan.tcl)
 
 $(TOP_DIR)/global_place/forestay_fec.odb: $(TOP_DIR)/floorplan/forestay_fec.odb flow/forestay_fec/global_place.tcl
@@ -70,6 +121,36 @@ $(TOP_DIR)/place/forestay_fec.odb: $(TOP_DIR)/global_place/forestay_fec.odb flow
 $(TOP_DIR)/global_route/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb flow/forestay_fec/global_route.tcl
 	$(call layout_step,flow/forestay_fec/global_route.tcl)
 
+$(TOP_DIR)/cts/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb flow/forestay_fec/cts.tcl \
+  flow/forestay_fec/settings.tcl $(CLOCK_SCRIPTS) $(REPORTS)
+	$(call layout_step,flow/forestay_fec/cts.tcl)
+
+$(TOP_DIR)/route/forestay_fec.odb: $(TOP_DIR)/cts/forestay_fec.odb flow/forestay_fec/route.tcl \
+  flow/forestay_fec/settings.tcl
+	$(call layout_step,flow/forestay_fec/route.tcl)
+
+TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef \
+  $(PARTITION_DIR)/views/window_proc.lef
+
+$(TOP_DIR)/final/forestay_fec.def: $(TOP_DIR)/route/forestay_fec.odb
+	@mkdir -p $(dir $@)
+	cp $(TOP_DIR)/route/forestay_fec.def $@
+
+$(TOP_DIR)/final/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(dir $@)
+
+$(TOP_DIR)/final/forestay_fec.gds: $(TOP_DIR)/final/forestay_fec.def $(TOP_DIR)/final/klayout.lyt \
+  $(PARTITION_DIR)/final/window_proc.gds
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=forestay_fec -rd in_def=$< \
+	  -rd in_files="$(KIT_GDS) $(PARTITION_DIR)/final/window_proc.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)gds.log 2>&1 || (tail -n 30 $(dir $@)gds.log; false)
+
+forestay_fec-cts: $(TOP_DIR)/cts/forestay_fec.odb
+forestay_fec-route: $(TOP_DIR)/route/forestay_fec.odb
+forestay_fec-final: $(TOP_DIR)/final/forestay_fec.def $(TOP_DIR)/final/forestay_fec.gds
 forestay_fec-floorplan: $(TOP_DIR)/floorplan/forestay_fec.odb
 forestay_fec-place: $(TOP_DIR)/place/forestay_fec.odb
 forestay_fec-global-route: $(TOP_DIR)/global_route/forestay_fec.odb

@@ -345,7 +345,7 @@ proc buffer_tree {net_name max_fanout buffer_name} {
     foreach group [split_loads $loads $max_fanout] {
       set name "${net_name}_tree_${level}_$group_index"
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       set sum_x 0
       set sum_y 0
       foreach iterm $group {
@@ -370,4 +370,128 @@ proc buffer_tree {net_name max_fanout buffer_name} {
   }
   puts "scan: $net_name tree of $added buffers in $level levels"
   return $added
+}
+
+# SCAN ENABLE ROOT
+# The tree above leaves the port driving its first level across the whole
+# die, on a net that the estimates give no wire because the mode holds it
+# constant. A port buffer and one buffer for each quarter of that level keep
+# its edges within the slew limit.
+proc split_scan_root {net_name buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set root [$block findNet $net_name]
+  $root setDoNotTouch 0
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set index 0
+  foreach group [split_loads $loads [expr {([llength $loads] + 3) / 4}]] {
+    set buffer [odb::dbInst_create $block $master "${net_name}_root_$index"]
+    set net [odb::dbNet_create $block "${net_name}_root_${index}_out"]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [inst_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      [$iterm getInst] setDoNotTouch 1
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr index
+  }
+  insert_buffer -net $net_name -buffer_cell $buffer_name -buffer_name ${net_name}_port
+  $root setDoNotTouch 1
+  repair_design
+}
+
+# SCAN ENABLE SPANS
+# The tree above groups loads by count, so on a wide die one of its nets can
+# reach hundreds of microns. Each net of the tree whose loads spread over
+# more than span_limit is split in halves, each behind a buffer of its own,
+# until every net fits.
+proc load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_wide_net {net buffer_name span_limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 2 || [load_span $loads] <= $span_limit} {
+    return 0
+  }
+  $net setDoNotTouch 0
+  set added 0
+  set index 0
+  foreach group [split_loads $loads [expr {([llength $loads] + 1) / 2}]] {
+    set name "[$net getName]_half_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set half [odb::dbNet_create $block ${name}_out]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [inst_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $half
+      $inst setDoNotTouch $held
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $half
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $half setDoNotTouch 1
+    incr added [expr {1 + [split_wide_net $half $buffer_name $span_limit]}]
+    incr index
+  }
+  $net setDoNotTouch 1
+  return $added
+}
+
+proc split_scan_spans {net_name buffer_name span_limit} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match "${net_name}_tree_*" [$inst getName]] || [string match "${net_name}_root_*" [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  set added 0
+  foreach net $nets {
+    incr added [split_wide_net $net $buffer_name $span_limit]
+  }
+  puts "scan: $added buffers split the wide nets of the $net_name tree"
 }

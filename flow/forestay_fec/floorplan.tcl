@@ -13,7 +13,7 @@ pin_threads
 
 # DESIGN
 read_kit_lefs [concat $macro_masters [list $partition_dir/$partition.lef]]
-read_kit_libs SS [concat $macro_masters [list $partition_dir/${partition}_ss.lib]]
+read_kit_libs SS [concat $macro_masters [list $partition_dir/${partition}_[dict get $partition_views SS].lib]]
 read_verilog $netlist
 link_design $design
 use_kit_parasitics

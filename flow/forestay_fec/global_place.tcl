@@ -10,7 +10,7 @@ set stage_dir $layout_dir/global_place
 file mkdir $stage_dir
 pin_threads
 
-open_stage $layout_dir/floorplan/$design.odb SS [concat $macro_masters [list $partition_dir/${partition}_ss.lib]] $func_sdc
+open_stage $layout_dir/floorplan/$design.odb SS [concat $macro_masters [list $partition_dir/${partition}_[dict get $partition_views SS].lib]] $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT

@@ -2,8 +2,9 @@ set design forestay_fec
 set netlist build/forestay_fec/synth/forestay_fec.v
 set func_sdc flow/constraints/forestay_fec.func.sdc
 set partition window_proc
-set partition_dir build/window_proc/abstract
-set block_lefs build/window_proc/abstract/window_proc.lef
+set partition_dir build/window_proc/views
+set block_lefs build/window_proc/views/window_proc.lef
+set partition_views {SS slow TT typical FF fast}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # FLOORPLAN
@@ -26,7 +27,11 @@ set input_pattern *u_input*
 set output_pattern *u_output*
 set input_columns {3 2}
 set input_west_gap 4.32
-set input_column_gap 10.8
+# The second column's pin edge must fall between two M5 tracks, as the first
+# column's does. With an M5 track over its pins the router lands vias on
+# them, which breaks the end-of-line rules against the banks' supply straps
+# 24 nm away.
+set input_column_gap 10.84
 set capture_pattern *u_input*u_capture*
 set capture_density 0.5
 
@@ -58,3 +63,47 @@ set scan_enable_fanout 36
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set trunk_y 3.24
+set top_delay_buffer BUFx4_ASAP7_75t_L
+set top_delay_longest 16
+set top_balance_tolerance 12
+set macro_clock_lag 10
+set macro_tap_longest 3
+set macro_tap_buffer BUFx2_ASAP7_75t_L
+
+# TIMING REPAIR
+set port_buffer BUFx2_ASAP7_75t_L
+set scan_root_buffer BUFx12_ASAP7_75t_L
+set scan_span_buffer BUFx4_ASAP7_75t_L
+set scan_span_limit 80
+set reset_delay_buffer BUFx2_ASAP7_75t_R
+set reset_delay_stages {rst_n 12 ring_rst_n 6}
+set setup_margin 15
+set hold_margin 10
+
+# ROUTING
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+set spine_layer M6
+set reserve_adjustment 0.5
+set input_bank_master fakeregfile_128x64
+set pin_strip 1.08
+set route_congestion_iterations 200
+set route_slew_margin 10
+set route_setup_margin 10
+set route_slack_allowance 10
+set route_overflow_allowance 10
+set route_threads 8
+set routed_setup_margin 10
+set routed_hold_margin 3
+set fill_cells {}
+foreach tag {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}

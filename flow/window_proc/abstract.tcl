@@ -6,7 +6,10 @@ if {[info exists ::env(LAYOUT_DIR)]} {
   set layout_dir $::env(LAYOUT_DIR)
 }
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "place"}]
-set stage_dir $layout_dir/abstract
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "abstract"}]
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "ss"}]
+set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
+set stage_dir $layout_dir/$view_dir
 file mkdir $stage_dir
 pin_threads
 
@@ -25,13 +28,20 @@ foreach file [glob [file dirname $func_sdc]/$design.*.sdc] {
 }
 set view_sdc $stage_dir/[file tail $func_sdc]
 
-open_stage $layout_dir/$stage/$design.odb SS $macro_masters $view_sdc
+# Behind the tree the port budgets count from the mean clock arrival.
+set routed [expr {$stage eq "route"}]
+set ::clock_tree_built $routed
+open_stage $layout_dir/$stage/$design.odb $view_corner $macro_masters $view_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TIMING VIEW
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_ss -cell_name $design $stage_dir/${design}_ss.lib
+write_timing_model -library_name ${design}_$view_name -cell_name $design $stage_dir/${design}_$view_name.lib
 
 # LEF VIEW
 # Every layer that the partition uses is closed over its whole area, but for

@@ -56,6 +56,42 @@ set scan_column 10.8
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 36
+set scan_root_buffer BUFx12_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+# The macros are clocked as soon after their registers as one tap stage
+# allows, because a later macro clock only adds hold buffers at their inputs.
+set macro_clock_lag 10
+set macro_tap_buffer BUFx2_ASAP7_75t_L
+set macro_tap_longest 3
+
+# TIMING REPAIR
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 15
+set hold_margin 10
+
+# ROUTING
+# Lower layers keep more in hand for pin access. M6 keeps least, because its
+# spine bands are already taken out as obstructions.
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.05}
+set route_congestion_iterations 200
+set route_slew_margin 10
+set route_setup_margin 10
+set route_slack_allowance 10
+set route_overflow_allowance 10
+set route_threads 8
+# Fill goes by the threshold voltage of the neighbouring cells, so every flavour
+# is offered.
+set fill_cells {}
+foreach tag {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}

@@ -1,0 +1,264 @@
+# CLOCK ARRIVALS
+# The latency of a rising edge at a clock pin, midway between early and late.
+proc pin_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no rising clock arrival at [get_full_name $pin]"
+}
+
+proc arrival_spread {pins scene} {
+  set times [lmap pin $pins {pin_arrival $pin $scene}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc clock_pins_of {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock pins of the registers that take the inputs or drive the outputs
+# among ports.
+proc port_register_pins {ports} {
+  set cells {}
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      if {[get_property $pin direction] ne "input" || ![string match */* [get_full_name $pin]]} {
+        continue
+      }
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  set unique [dict create]
+  foreach cell $cells {
+    if {![get_property $cell is_macro]} {
+      dict set unique [get_full_name $cell] $cell
+    }
+  }
+  return [clock_pins_of [dict values $unique]]
+}
+
+# TREE WALK
+# The nets below a clock net, through the buffers that the tree builder
+# added, by name, each with the buffer depth at which it hangs.
+proc tree_nets_below {net} {
+  set found [list [$net getName] 0]
+  set queue [list $net 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue current depth]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend found [[$output getNet] getName] [expr {$depth + 1}]
+      lappend queue [$output getNet] [expr {$depth + 1}]
+    }
+  }
+  return $found
+}
+
+# MACRO CLOCK TAPS
+# The tree builder would give the macros a tree of their own, clocked well
+# apart from the registers that feed them, so their clock pins come off
+# before the tree and are hung on the register tree afterwards. Each macro
+# hangs beside the leaf buffer of the register tree that clocks the feeding
+# register nearest to its clock pins, on that buffer's input, behind a chain
+# of buffers.
+set macro_clock_terms {wclk rclk clk}
+
+proc take_macro_clocks {masters} {
+  global macro_clock_terms macro_roots
+  set macro_roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $macro_clock_terms && [$iterm getNet] ne "NULL"} {
+        dict set macro_roots [$inst getName] [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "cts: [dict size $macro_roots] macros taken off the clock nets"
+}
+
+proc macro_feed_pins {name} {
+  global macro_clock_terms
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni $macro_clock_terms} {
+      lappend inputs $pin
+    }
+  }
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      set cell [get_cells -of_objects $pin]
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  return [clock_pins_of [dict values $cells]]
+}
+
+proc macro_clock_iterms {inst} {
+  global macro_clock_terms
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_terms} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# The last stage is a tree buffer, because the macro's clock pins load it
+# like a full cluster of registers.
+proc build_macro_tap {inst leaf count buffer} {
+  set anchor [[$leaf getFirstOutput] getInst]
+  set leaf [[$anchor findITerm A] getNet]
+  set block [ord::get_db_block]
+  set index [lsearch -exact [dict keys $::macro_roots] [$inst getName]]
+  foreach iterm [macro_clock_iterms $inst] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+      $iterm disconnect
+    }
+  }
+  set chain {}
+  foreach old [$block getInsts] {
+    if {[string match "macro_clock_${index}_*" [$old getName]]} {
+      lappend chain $old [[$old findITerm Y] getNet]
+    }
+  }
+  foreach {old net} $chain {
+    $old setDoNotTouch 0
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach {old net} $chain {
+    odb::dbInst_destroy $old
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set pin_box [[lindex [macro_clock_iterms $inst] 0] getBBox]
+  set leaf_box [$anchor getBBox]
+  set input $leaf
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set master [[ord::get_db] findMaster [expr {$stage == $count - 1 ? $::clock_leaf_buffer : $buffer}]]
+    set buffer_inst [odb::dbInst_create $block $master "macro_clock_${index}_$stage"]
+    set net [odb::dbNet_create $block "macro_clock_${index}_${stage}_out"]
+    $net setSigType CLOCK
+    [$buffer_inst findITerm A] connect $input
+    [$buffer_inst findITerm Y] connect $net
+    set share [expr {($stage + 1.0) / $count}]
+    $buffer_inst setLocation [expr {round([$leaf_box xMin] + $share * ([$pin_box xMin] - [$leaf_box xMin]))}] \
+      [expr {round([$leaf_box yMin] + $share * ([$pin_box yMin] - [$leaf_box yMin]))}]
+    $buffer_inst setPlacementStatus PLACED
+    $buffer_inst setDoNotTouch 1
+    set input $net
+  }
+  foreach iterm [macro_clock_iterms $inst] {
+    $iterm connect $input
+  }
+  $input setDoNotTouch 1
+}
+
+proc macro_lag {name scene} {
+  set inst [[ord::get_db_block] findInst $name]
+  set feed [arrival_spread [macro_feed_pins $name] $scene]
+  set macro_pin [get_pins "$name/[[[lindex [macro_clock_iterms $inst] 0] getMTerm] getName]"]
+  return [expr {[pin_arrival $macro_pin $scene] - [lindex $feed 0]}]
+}
+
+# The chain is sized until the macro is clocked lag after the mean of its
+# feeding registers at the slow corner. Legalizing moves the chains a little,
+# so every length from one to longest stages is tried and the closest kept.
+proc hang_macro_clocks {lag longest buffer} {
+  global macro_roots tap_counts
+  set block [ord::get_db_block]
+  set tap_counts {}
+  set tap_leaves {}
+  dict for {name root} $macro_roots {
+    set inst [$block findInst $name]
+    set below [tree_nets_below [$block findNet $root]]
+    set pin_box [[lindex [macro_clock_iterms $inst] 0] getBBox]
+    set best ""
+    set best_distance 0
+    foreach pin [macro_feed_pins $name] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $below [$net getName]]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no leaf of $root clocks a register that feeds $name"
+    }
+    dict set tap_leaves $name $best
+    dict set tap_counts $name 1
+    build_macro_tap $inst $best 1 $buffer
+  }
+
+  set tap_lags {}
+  for {set count 1} {$count <= $longest} {incr count} {
+    detailed_placement
+    estimate_parasitics -placement
+    dict for {name tried} $tap_counts {
+      set measured [macro_lag $name slow]
+      dict set tap_lags $name $tried $measured
+      puts [format "cts: %-40s %d stages, %.1f ps after its feeding registers" $name $tried $measured]
+      if {$count < $longest} {
+        set next [expr {$count + 1}]
+      } else {
+        set next 1
+        dict for {stages value} [dict get $tap_lags $name] {
+          if {abs($value - $lag) < abs([dict get $tap_lags $name $next] - $lag)} {
+            set next $stages
+          }
+        }
+      }
+      if {$next != $tried} {
+        dict set tap_counts $name $next
+        build_macro_tap [$block findInst $name] [dict get $tap_leaves $name] $next $buffer
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
