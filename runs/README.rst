@@ -88,5 +88,35 @@ this table give the paths, causes and fixes.
      - not run
      - 914.11 x 227.88 um die
      - ``r03_top_row.rst``
+   * - r05
+     - window_proc
+     - detailed route
+     - +48.6 (sign-off)
+     - 0
+     - +7.7 (FF)
+     - 2 tracks on 2 gcells
+     - 0
+     - 83,807 cells, 55.2%
+     - ``r05_partition_route.rst``
+   * - r06
+     - forestay_fec
+     - detailed route
+     - +80.9 (sign-off)
+     - 0
+     - +9.6 (FF)
+     - 2 tracks on 1 gcell
+     - 0
+     - 26,233 cells, 66.6%
+     - ``r06_top_route.rst``
+   * - r07
+     - window_proc
+     - whole sign-off run
+     - +48.6
+     - 0
+     - +7.7
+     - n/a
+     - drc pass
+     - FAIL: gatesim, ir, structure, crossings, record
+     - ``r07_partition_signoff.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.
