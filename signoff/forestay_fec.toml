@@ -88,3 +88,20 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 module = "check_mem"
 text = ["if (clash) begin"]
 reason = "the model proves over the slot table that no staging read meets a state beat write, and the fill runs only between steps, when no pass reads the CSM"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "outside pins, each synchronized once in its own domain by reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq.u_ring.u_apply.apply_ack", "u_seq.u_ring.u_apply.apply_req", "u_seq.u_ring.u_apply.in_reset", "u_seq.u_ring.u_status.*"]
+reason = "levels of the apply and status handshakes and the core's in-reset state, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.u_ring.u_apply.snapshot", "u_seq.u_ring.u_status.held_status"]
+to = ["u_seq.u_ring.u_apply.pending_values", "u_seq.u_ring.u_status.ring_status"]
+reason = "held data of the two handshakes, stable while request and synchronized acknowledge differ and captured only then"

@@ -72,3 +72,20 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 module = "check_mem"
 text = ["if (clash) begin"]
 reason = "the model proves over the slot table that no staging read meets a state beat write, and the fill runs only between steps, when no pass reads the CSM"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_apply.apply_ack", "u_ring.u_apply.apply_req", "u_ring.u_apply.in_reset"]
+reason = "levels of the apply handshake and the core's in-reset state, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_apply.snapshot"]
+to = ["u_ring.u_apply.pending_values"]
+reason = "the snapshot is held while the request and the synchronized acknowledge differ, and is captured only on that difference"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the planned test_mode port, but its resets come already synchronized from the top, whose synchronizers take the test-mode bypass"
