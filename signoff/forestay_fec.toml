@@ -97,7 +97,7 @@ reason = "outside pins, each synchronized once in its own domain by reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq.u_ring.u_apply.apply_ack", "u_seq.u_ring.u_apply.apply_req", "u_seq.u_ring.u_apply.in_reset", "u_seq.u_ring.u_status.*"]
+from = ["u_seq.u_ring.u_apply.apply_ack", "u_seq.u_ring.u_apply.apply_req", "u_seq.u_ring.u_apply.in_reset", "u_seq.u_ring.u_status.status_ack", "u_seq.u_ring.u_status.status_req"]
 reason = "levels of the apply and status handshakes and the core's in-reset state, each through a sync_2ff"
 
 [[crossing]]
