@@ -375,7 +375,7 @@ class Checker:
             self.expect(self.layers.get(layer, 99) <= top, "wires on %s, above %s" % (layer, top_name))
         for layer, _ in self.layout.blockages:
             self.expect(layer in self.layers, "blockage on unknown layer %s" % layer)
-        if "spine_layer" in self.settings:
+        if "spine_layer" in self.settings and "spine_share" in self.settings:
             layer = self.settings["spine_layer"]
             tracks = self.layout.tracks[layer]
             bands = [box for name, box in self.layout.blockages if name == layer]
