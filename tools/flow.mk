@@ -202,7 +202,7 @@ SCAN_STAGE ?= global_place
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 SCAN_LEFS_window_proc := $(KIT_LEF)/fakeregfile_64x64.lef $(KIT_LEF)/fakeram7_64x256.lef
 SCAN_LEFS_forestay_fec := $(SCAN_LEFS_window_proc) $(KIT_LEF)/fakeregfile_128x64.lef \
-  $(BUILD)/window_proc/abstract/window_proc.lef
+  $(BUILD)/window_proc/views/window_proc.lef
 SCAN_MODELS_window_proc := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_64x256.sv
 SCAN_MODELS_forestay_fec := $(SCAN_MODELS_window_proc) rtl/macros/fakeregfile_128x64.sv
 SCAN_SOURCES := tests/scan/write_netlist.tcl tests/scan/cell_models.py tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv
