@@ -303,8 +303,10 @@ Requests that meet
    * - ring bytes during a ring reset
      - dropped. The ring output is idle.
    * - core reset with an apply pending
-     - the core's capture is lost with the reset, and the reload after the
-       reset takes the ring registers instead.
+     - an apply that the core has not yet captured is captured after the reset
+       if request and acknowledge still differ, and the reload after the reset
+       follows it, so the core ends with the ring registers in either case. A
+       flush request of that apply may be lost.
    * - ring reset with an apply pending
      - the apply is dropped, the defaults are applied after the reset.
    * - ``llr_valid`` with both input buffers full
