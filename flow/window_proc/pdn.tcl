@@ -13,11 +13,21 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# MACRO GRID
-# The banks' supply pins are M4 straps across the macro, which the core's M5
-# straps cross.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+# MACRO GRIDS
+# Every macro's supply pins are M4 straps across it. The register file banks
+# get M5 straps of their own, three to a bank, because the one or two core
+# straps over an 8.36 um bank left too few vias to its pins and to M6. Their
+# grid has no halo, so that the core's straps still reach the rails of the rows
+# beside each bank. The CSM, at 33 um wide, stays under the core's straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells [lindex $macro_masters 0] \
+  -orient $macro_orientations -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $bank_strap_pitch \
+  -offset $bank_strap_offset
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+define_pdn_grid -name csm -voltage_domains CORE -macro -cells [lindex $macro_masters 1] \
   -orient $macro_orientations -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid csm -layers {M4 M5}
 
 pdngen

@@ -47,6 +47,8 @@ set mirrored_pins {fwd_in_ fwd_out_ srv_rd_ cpl_rd_ srv_wb_ cpl_wb_}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set strap_pitch 5.4
+set bank_strap_pitch 2.7
+set bank_strap_offset 1.32
 
 # SCAN
 set scan_enable scan_en
