@@ -118,5 +118,15 @@ this table give the paths, causes and fixes.
      - drc pass
      - FAIL: gatesim, ir, structure, crossings, record
      - ``r07_partition_signoff.rst``
+   * - r08
+     - window_proc
+     - detailed route, power, ir
+     - +64.8
+     - 0
+     - +8.5 (FF)
+     - 2 gcells
+     - 0 router violations
+     - IR 0.92% VDD, 0.83% VSS
+     - ``r08_partition_ir.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.
