@@ -234,3 +234,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
 
 .PHONY: xcheck $(addprefix scan-shift-,$(LEVELS))
+
+# TOOLS ON THE PATH
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $${tool%% *} > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: tools-check
