@@ -107,8 +107,19 @@ module check_mem (
 
   assign stage_data = bypass_valid ? bypass_word : read_data;
 
+  // Simulation only: the checks wait until this unit's reset has been seen low
+  // once, so that a random start state is not judged before the reset acts.
+  // Nothing else reads checks_armed, and synthesis drops it.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  port_single: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     $countones({fill, write_low, write_high, read}) <= 1);
 
 endmodule

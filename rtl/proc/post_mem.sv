@@ -80,11 +80,22 @@ module post_mem
     );
   end
 
+  // Simulation only: the checks wait until this unit's reset has been seen low
+  // once, so that a random start state is not judged before the reset acts.
+  // Nothing else reads checks_armed, and synthesis drops it.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  write_port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_port_single: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     $countones({fill, forward_write, writeback_write, own_write}) <= 1);
 
-  read_port_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_port_single: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(serve_read && own_read));
 
 endmodule

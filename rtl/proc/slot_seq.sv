@@ -252,8 +252,19 @@ module slot_seq
     end
   end
 
+  // Simulation only: the checks wait until this unit's reset has been seen low
+  // once, so that a random start state is not judged before the reset acts.
+  // Nothing else reads checks_armed, and synthesis drops it.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_when_idle: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !start || (step_count == STEP_END));
 
   // The pipeline depths are built for these delays.
@@ -263,7 +274,7 @@ module slot_seq
   link_free_at_zero: assert property (@(posedge clk)
     slot_entry(8'd0).lk_kind == 2'd0);
 
-  first_read_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  first_read_index: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(update_valid && update_first) || (update_index == 4'd0));
 
 endmodule

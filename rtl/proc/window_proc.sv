@@ -434,17 +434,28 @@ module window_proc #(
   assign scan_out = 4'd0;
   assign unused_scan = &{1'b0, scan_in, test_mode};
 
+  // Simulation only: the checks wait until this unit's reset has been seen low
+  // once, so that a random start state is not judged before the reset acts.
+  // Nothing else reads checks_armed, and synthesis drops it.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_q === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
   // A start or fill that met a stopped decode edge would be lost.
-  sequence_runs: assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
+  sequence_runs: assert property (@(posedge clk) disable iff (!checks_armed || rst_q !== 1'b1)
     !(start_q || fill_q) || decode_enable);
 
-  link_single: assert property (@(posedge decode_clk) disable iff (rst_q !== 1'b1)
+  link_single: assert property (@(posedge decode_clk) disable iff (!checks_armed || rst_q !== 1'b1)
     $countones({update_send, move_send, beat_send}) <= 1);
 
   // The final load marks the pass's last read at L+6. The update of its first
   // read (index 0) must leave the result registers at L+10 to land at L+13.
-  first_writeback_latency: assert property (@(posedge decode_clk) disable iff (rst_q !== 1'b1)
+  first_writeback_latency: assert property (@(posedge decode_clk) disable iff (!checks_armed || rst_q !== 1'b1)
     !$past(final_load, 5)
     || ((cpl_wb_en || write_pad1_valid || (fwd_out_valid && !fwd_out_sel))
         && $past(add_update && (add_index == 4'd0), 4)));

@@ -460,9 +460,20 @@ module dec_output
     end
   end
 
+  // Simulation only: the checks wait until this unit's reset has been seen low
+  // once, so that a random start state is not judged before the reset acts.
+  // Nothing else reads checks_armed, and synthesis drops it.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_q === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   // The hold must stop every write over a decision that the framer has not
-  // read. The check waits while rst_q is low or still unknown after power-up.
-  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(run && wr_link && full[wr_addr]));
+  // read.
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_q !== 1'b1) !(run && wr_link && full[wr_addr]));
 
 endmodule

@@ -335,7 +335,18 @@ module llr_input
     return result;
   endfunction
 
+  // Simulation only: the checks wait until this unit's reset has been seen low
+  // once, so that a random start state is not judged before the reset acts.
+  // Nothing else reads checks_armed, and synthesis drops it.
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst_q === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
-  assert property (@(posedge decode_clk) disable iff (rst_q !== 1'b1) !(start_q && in_real_q) || (complete[send_half] && !sending));
+  assert property (@(posedge decode_clk) disable iff (!checks_armed || rst_q !== 1'b1) !(start_q && in_real_q) || (complete[send_half] && !sending));
 
 endmodule
