@@ -62,6 +62,8 @@
       "rtl/macros/fakeregfile_128x64.sv",
       "rtl/macros/fakeram7_64x256.sv",
       "rtl/macros/ICGx1_ASAP7_75t_R.sv",
+      "rtl/macros/AO22x1_ASAP7_75t_L.sv",
+      "rtl/macros/INVx1_ASAP7_75t_L.sv",
       "tb/forestay_fec_tb.sv"
     ],
     "inc": [],
