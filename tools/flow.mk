@@ -183,7 +183,8 @@ equiv-window_proc-placed: $(PLACED_EQ)/pass
 # From an all-unknown start, no control output of the top may be unknown after the
 # resets at their minimum lengths, nor during one block of traffic.
 XCHECK_FILES = $(RTL_forestay_fec) rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv \
-  rtl/macros/fakeram7_64x256.sv rtl/macros/ICGx1_ASAP7_75t_R.sv tests/xcheck/forestay_fec_xcheck_tb.sv
+  rtl/macros/fakeram7_64x256.sv rtl/macros/ICGx1_ASAP7_75t_R.sv rtl/macros/AO22x1_ASAP7_75t_L.sv \
+  rtl/macros/INVx1_ASAP7_75t_L.sv tests/xcheck/forestay_fec_xcheck_tb.sv
 
 $(BUILD)/xcheck/pass: $(XCHECK_FILES)
 	mkdir -p $(BUILD)/xcheck
@@ -207,29 +208,29 @@ SCAN_MODELS_window_proc := rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeram7_6
 SCAN_MODELS_forestay_fec := $(SCAN_MODELS_window_proc) rtl/macros/fakeregfile_128x64.sv
 SCAN_SOURCES := tests/scan/write_netlist.tcl tests/scan/cell_models.py tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv
 SCAN_PARTITION_window_proc :=
-SCAN_PARTITION_forestay_fec = --partition window_proc=$(BUILD)/window_proc/scan/window_proc_chains.json
+SCAN_PARTITION_forestay_fec = --partition window_proc=$(BUILD)/window_proc/scan_$(SCAN_STAGE)/window_proc_chains.json
 SCAN_NETLISTS_window_proc :=
-SCAN_NETLISTS_forestay_fec = $(BUILD)/window_proc/scan/window_proc.v
+SCAN_NETLISTS_forestay_fec = $(BUILD)/window_proc/scan_$(SCAN_STAGE)/window_proc.v
 
 define scan_level
-$(BUILD)/$(1)/scan/pass: $(BUILD)/$(1)/$(SCAN_STAGE)/$(1).def $(SCAN_SOURCES) $(SCAN_MODELS_$(1)) \
-    $$(if $$(SCAN_NETLISTS_$(1)),$(BUILD)/window_proc/scan/pass)
-	mkdir -p $(BUILD)/$(1)/scan
+$(BUILD)/$(1)/scan_$(SCAN_STAGE)/pass: $(BUILD)/$(1)/$(SCAN_STAGE)/$(1).def $(SCAN_SOURCES) $(SCAN_MODELS_$(1)) \
+    $$(if $$(SCAN_NETLISTS_$(1)),$(BUILD)/window_proc/scan_$(SCAN_STAGE)/pass)
+	mkdir -p $(BUILD)/$(1)/scan_$(SCAN_STAGE)
 	rm -f $$@
-	DEF=$$< NETLIST=$(BUILD)/$(1)/scan/$(1).v MACRO_LEFS="$(SCAN_LEFS_$(1))" \
-	  openroad -threads $(THREADS) -exit -no_init tests/scan/write_netlist.tcl > $(BUILD)/$(1)/scan/netlist.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/scan/netlist.log; false; }
-	$(PYTHON) tests/scan/cell_models.py $(BUILD)/$(1)/scan/cells.v
-	$(PYTHON) tests/scan/scan_chains.py $(BUILD)/$(1)/scan/$(1).v --top $(1) $$(SCAN_PARTITION_$(1)) \
-	  --json $(BUILD)/$(1)/scan/$(1)_chains.json --include $(BUILD)/$(1)/scan/scan_chains.svh
-	$(POPPY) sim --timescale 1ns/1ps -nospecify +incdir+$(BUILD)/$(1)/scan $(BUILD)/$(1)/scan/cells.v \
-	  $(SCAN_MODELS_$(1)) $$(SCAN_NETLISTS_$(1)) $(BUILD)/$(1)/scan/$(1).v tests/scan/scan_shift_tb.sv \
-	  --top scan_shift_tb --seed 1 --threads $(THREADS) > $(BUILD)/$(1)/scan/shift.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/scan/shift.log; false; }
-	grep -h 'SCAN PASS' $(BUILD)/$(1)/scan/shift.log
+	DEF=$$< NETLIST=$(BUILD)/$(1)/scan_$(SCAN_STAGE)/$(1).v MACRO_LEFS="$(SCAN_LEFS_$(1))" \
+	  openroad -threads $(THREADS) -exit -no_init tests/scan/write_netlist.tcl > $(BUILD)/$(1)/scan_$(SCAN_STAGE)/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/scan_$(SCAN_STAGE)/netlist.log; false; }
+	$(PYTHON) tests/scan/cell_models.py $(BUILD)/$(1)/scan_$(SCAN_STAGE)/cells.v
+	$(PYTHON) tests/scan/scan_chains.py $(BUILD)/$(1)/scan_$(SCAN_STAGE)/$(1).v --top $(1) $$(SCAN_PARTITION_$(1)) \
+	  --json $(BUILD)/$(1)/scan_$(SCAN_STAGE)/$(1)_chains.json --include $(BUILD)/$(1)/scan_$(SCAN_STAGE)/scan_chains.svh
+	$(POPPY) sim --timescale 1ns/1ps -nospecify +incdir+$(BUILD)/$(1)/scan_$(SCAN_STAGE) $(BUILD)/$(1)/scan_$(SCAN_STAGE)/cells.v \
+	  $(SCAN_MODELS_$(1)) $$(SCAN_NETLISTS_$(1)) $(BUILD)/$(1)/scan_$(SCAN_STAGE)/$(1).v tests/scan/scan_shift_tb.sv \
+	  --top scan_shift_tb --seed 1 --threads $(THREADS) > $(BUILD)/$(1)/scan_$(SCAN_STAGE)/shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/scan_$(SCAN_STAGE)/shift.log; false; }
+	grep -h 'SCAN PASS' $(BUILD)/$(1)/scan_$(SCAN_STAGE)/shift.log
 	touch $$@
 
-scan-shift-$(1): $(BUILD)/$(1)/scan/pass
+scan-shift-$(1): $(BUILD)/$(1)/scan_$(SCAN_STAGE)/pass
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
 

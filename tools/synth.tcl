@@ -32,6 +32,11 @@ read_sdc -read_dir /opt/signoff $opt(-sdc)
 set gates [get_cells -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# So is the reset synchronizer's test-mode bypass, whose kit cells keep the raw
+# reset off the synchronized path while test_mode is 0.
+set bypass [get_cells -hierarchical -filter "name =~ *u_bypass_*"]
+if {[llength $bypass]} { set_dont_touch $bypass }
+
 # BUILD
 synthesize -stages $out/stages
 
