@@ -24,11 +24,12 @@ proc read_kit_libs {corner macros {scene ""}} {
   global platform_dir vt_tags
   set lib_dir $platform_dir/lib/NLDM
   set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  # The platform's releases of each group, since the fast RVT simple cells also
+  # ship in a later one with other delays.
+  set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
   foreach tag $vt_tags {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach file [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*] {
-        read_liberty {*}$options $file
-      }
+    dict for {group release} $releases {
+      read_liberty {*}$options [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_${release}.lib*]
     }
   }
   foreach macro $macros {
