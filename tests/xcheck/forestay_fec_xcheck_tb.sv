@@ -4,7 +4,7 @@ module forestay_fec_xcheck_tb;
 
   localparam int BeatsIn = 80;
   localparam int Blocks = 5;
-  localparam int CoreResetCycles = 48;
+  localparam int MinCoreReset = 48;
   localparam int RingResetCycles = 4;
   localparam int IdleCycles = 600;
 
@@ -61,7 +61,10 @@ module forestay_fec_xcheck_tb;
   end
 
   // RESETS
-  // Both are low from time 0 for exactly their minimum length.
+  // Both are low from time 0 for exactly their minimum length. +core_reset=N
+  // shortens the core reset, and 0 leaves it out: the bad inputs on which the
+  // check must fail.
+  int core_reset_cycles = MinCoreReset;
   int core_edges = 0;
   int ring_edges = 0;
   bit core_checked = 1'b0;
@@ -69,7 +72,7 @@ module forestay_fec_xcheck_tb;
 
   always @(negedge clk) begin
     core_edges++;
-    if (core_edges == CoreResetCycles) rst_n = 1'b1;
+    if (core_edges == core_reset_cycles) rst_n = 1'b1;
   end
 
   always @(negedge ring_clk) begin
@@ -148,6 +151,8 @@ module forestay_fec_xcheck_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("core_reset=%d", core_reset_cycles));
+    if (core_reset_cycles == 0) rst_n = 1'b1;
     $readmemh("tests/cases/mixed/llr.hex", llr_mem);
     wait (rst_n && ring_rst_n);
     repeat (IdleCycles) @(posedge clk);
