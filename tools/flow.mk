@@ -196,6 +196,34 @@ $(BUILD)/xcheck/pass: $(XCHECK_FILES)
 
 xcheck: $(BUILD)/xcheck/pass
 
+# The same check must fail when the core reset is left out. A reset shorter than
+# the pipeline passes in RTL, whose if statements take an unknown reset as
+# inactive; the netlist check below fails on that one.
+xcheck-fails: $(XCHECK_FILES)
+	mkdir -p $(BUILD)/xcheck
+	! $(POPPY) sim --timescale 1ns/1ps $(XCHECK_FILES) --top forestay_fec_xcheck_tb --seed 1 +core_reset=0 \
+	  > $(BUILD)/xcheck/no_reset.log 2>&1
+	grep -h 'XCHECK FAIL' $(BUILD)/xcheck/no_reset.log
+
+# On the routed netlists of both levels, with the kit's cell models, from an
+# all-unknown start; and its failing input.
+XCHECK_NETLISTS = $(BUILD)/forestay_fec/scan_final/cells.v $(SCAN_MODELS_forestay_fec) \
+  $(BUILD)/window_proc/scan_final/window_proc.v $(BUILD)/forestay_fec/scan_final/forestay_fec.v \
+  tests/xcheck/forestay_fec_xcheck_tb.sv
+
+$(BUILD)/xcheck_final/pass: $(BUILD)/forestay_fec/scan_final/pass tests/xcheck/forestay_fec_xcheck_tb.sv
+	mkdir -p $(BUILD)/xcheck_final
+	rm -f $@
+	$(POPPY) sim --timescale 1ns/1ps -nospecify $(XCHECK_NETLISTS) --top forestay_fec_xcheck_tb --seed 1 \
+	  --threads $(THREADS) > $(BUILD)/xcheck_final/xcheck.log 2>&1 || { tail -20 $(BUILD)/xcheck_final/xcheck.log; false; }
+	grep -h 'XCHECK PASS' $(BUILD)/xcheck_final/xcheck.log
+	! $(POPPY) sim --timescale 1ns/1ps -nospecify $(XCHECK_NETLISTS) --top forestay_fec_xcheck_tb --seed 1 \
+	  --threads $(THREADS) +core_reset=1 > $(BUILD)/xcheck_final/short_reset.log 2>&1
+	grep -h 'XCHECK FAIL' $(BUILD)/xcheck_final/short_reset.log
+	touch $@
+
+xcheck-final: $(BUILD)/xcheck_final/pass
+
 # SCAN SHIFT SIMULATION
 # A pattern is shifted through every chain of a level's netlist, written from the DEF
 # of SCAN_STAGE (global_place while the landing flow stops there, final once routed).
@@ -234,7 +262,7 @@ scan-shift-$(1): $(BUILD)/$(1)/scan_$(SCAN_STAGE)/pass
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
 
-.PHONY: xcheck $(addprefix scan-shift-,$(LEVELS))
+.PHONY: xcheck xcheck-fails xcheck-final $(addprefix scan-shift-,$(LEVELS))
 
 # TOOLS ON THE PATH
 tools-check:
