@@ -4,8 +4,10 @@ SIGNOFF ?= signoff
 
 include tools/flow.mk
 include flow/common/layout.mk
+include flow/common/hierarchy.mk
 
-.PHONY: all model model-check vectors lint bench mutants early landing-checks-fail ci signoff clean
+.PHONY: all model model-check vectors lint bench mutants early landing-checks-fail ci signoff \
+  signoff-window_proc signoff-forestay_fec own-checks clean
 
 all: model
 
@@ -63,6 +65,34 @@ ci: model-check bench mutants synth-forestay_fec window_proc-global-place landin
     equiv-window_proc-placed early check-floorplan check-floorplan-fails xcheck \
     scan-shift-window_proc scan-shift-forestay_fec
 	@echo "ci: every landing check passed"
+
+# SIGN-OFF
+# Every level is built to GDS and judged whole, the partition first, since the
+# top is placed on its views and its sign-off reads the partition's report. The
+# own checks follow: flat timing and skew across the hierarchy, utilization,
+# SLVT share, and the scan shift and four-state checks on the routed netlists.
+# SIGNOFF_ARGS takes --record after a change that moves the recorded figures.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+
+signoff-window_proc: window_proc-final window_proc-views
+	$(SIGNOFF) run signoff/window_proc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-forestay_fec: forestay_fec-final
+	$(SIGNOFF) run signoff/forestay_fec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+own-checks: flat-timing flat-timing-fails utilization vt-share xcheck
+	$(MAKE) scan-shift-window_proc scan-shift-forestay_fec SCAN_STAGE=final
+
+# Each part runs even when one before it fails, and the target fails at the end
+# if any of them did.
+signoff:
+	@failed=""; \
+	for part in signoff-window_proc signoff-forestay_fec own-checks; do \
+	  $(MAKE) $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part ran and passed"
 
 clean:
 	rm -rf build/*

@@ -179,3 +179,9 @@ check-floorplan-fails: $(PARTITION_DIR)/place/window_proc.odb
 	! python3 flow/check_floorplan.py window_proc $(PARTITION_DIR)/check/misplaced_pin.def \
 	  > $(PARTITION_DIR)/check/misplaced_pin.log
 	grep -F 'FAIL: pin fwd_in_data[0] on the south edge, not west' $(PARTITION_DIR)/check/misplaced_pin.log
+
+# SLVT SHARE
+vt-share: $(PARTITION_DIR)/final/window_proc.def $(TOP_DIR)/final/forestay_fec.def
+	$(PYTHON) flow/common/vt_share.py $(PARTITION_DIR)/final/window_proc.def
+	$(PYTHON) flow/common/vt_share.py $(TOP_DIR)/final/forestay_fec.def
+.PHONY: vt-share
