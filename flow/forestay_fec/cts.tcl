@@ -82,10 +82,54 @@ foreach iterm $loads {
   $iterm connect $top_tap
 }
 
+# END-STAGE LINK BANKS
+# The input stage's east link and the output stage's west link registers are
+# clocked by their stages' clock gates. Each gate hangs on a tap of its own,
+# fed from the middle node through repeaters every link_repeater_spacing
+# along the south strip, so that no long wire sets its delay at one corner
+# alone, and is delayed below until its registers are clocked with those of the
+# partition that it faces. The middle node feeds the partitions' trunk and
+# the top's tap too, and the partitions' branch nets are left as they were,
+# so the four pins stay together. Each tap is balanced on its link bank,
+# the registers that face the partition.
+# The output stage's coupled-read answers and its link captures are clocked
+# by clk itself, so its ungated registers join the east tap too.
+set link_taps [dict create clock_link_west [list u_input.u_gate.u_icg 0 {}] \
+  clock_link_east [list u_output.u_gate.u_icg 3 u_output.]]
+set link_banks [dict create clock_link_west {u_input.fwd_out_*} clock_link_east {u_output.link_* u_output.srv_*}]
+set link_nets {}
+dict for {tap_name entry} $link_taps {
+  lassign $entry gate index unit
+  set gate_inst [$block findInst $gate]
+  set gate_box [$gate_inst getBBox]
+  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+  set feed $middle
+  set step [expr {($gate_x > $middle_x ? 1 : -1) * [ord::microns_to_dbu $link_repeater_spacing]}]
+  set count 0
+  for {set x [expr {$middle_x + $step}]} {($gate_x - $x) * $step > 0} {set x [expr {$x + $step}]} {
+    set feed [trunk_buffer ${tap_name}_repeater_$count $feed $x]
+    incr count
+  }
+  set tap_net [trunk_buffer $tap_name $feed $gate_x]
+  [$block findInst $tap_name] setLocation $gate_x [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+  set clock_iterm [$gate_inst findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $tap_net
+  if {$unit ne ""} {
+    foreach iterm [$top_tap getITerms] {
+      if {[$iterm isInputSignal] && [string first $unit [[$iterm getInst] getName]] == 0} {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+    }
+  }
+  lappend link_nets $tap_net
+}
+
 # The gated branches are built first, so that the tree above them sees
 # their depth and clocks their gates that much earlier.
 set gated_nets {}
-foreach net [list $top_tap [$block findNet ring_clk]] {
+foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -95,7 +139,14 @@ foreach net [list $top_tap [$block findNet ring_clk]] {
 }
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
-clock_tree_synthesis -clk_nets [list [$top_tap getName] ring_clk] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# A link tap that drives its gate alone needs no tree of its own.
+set tree_nets [list [$top_tap getName] ring_clk]
+foreach net $link_nets {
+  if {[llength [$net getITerms]] > 2} {
+    lappend tree_nets [$net getName]
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
 detailed_placement
 estimate_parasitics -placement
@@ -155,7 +206,95 @@ proc delay_tap {tap_name stage} {
   $delay setDoNotTouch 1
 }
 
-set top_pins [clk_register_pins]
+# Clock pins of the registers below a link tap and its clock gate.
+proc link_register_pins {tap_name gate} {
+  set block [ord::get_db_block]
+  set gated [[[$block findInst $gate] findITerm GCLK] getNet]
+  set tap [[[$block findInst $tap_name] findITerm Y] getNet]
+  set below [dict create]
+  foreach {name depth} [concat [tree_nets_below $gated] [tree_nets_below $tap]] {
+    dict set below $name 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $below [[$iterm getNet] getName]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "cts: no register below $tap_name"
+  }
+  return $pins
+}
+
+# Sizes one delay stage of a link tap for the smaller worst offset of the
+# two corners, and returns the size and that offset.
+proc trim_stage {tap_name stage pins index} {
+  global block db link_trim_buffers
+  set inst [$block findInst ${tap_name}_delay_$stage]
+  $inst setDoNotTouch 0
+  set best_master ""
+  set best_offset ""
+  foreach master $link_trim_buffers {
+    $inst swapMaster [$db findMaster $master]
+    estimate_parasitics -placement
+    set worst [tcl::mathfunc::max {*}[lmap value [link_offsets $pins $index] {expr {abs($value)}}]]
+    if {$best_offset eq "" || $worst < $best_offset} {
+      set best_master $master
+      set best_offset $worst
+    }
+  }
+  $inst swapMaster [$db findMaster $best_master]
+  $inst setDoNotTouch 1
+  return [list $best_master $best_offset]
+}
+
+# The link bank among them: the registers that face the partition.
+proc bank_pins {tap_name gate} {
+  global link_banks
+  set pins {}
+  foreach pin [link_register_pins $tap_name $gate] {
+    foreach pattern [dict get $link_banks $tap_name] {
+      if {[string match $pattern [get_full_name $pin]]} {
+        lappend pins $pin
+        break
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "cts: no link bank register below $tap_name"
+  }
+  return $pins
+}
+
+# Takes out the last delay stage that delay_tap put ahead of a tap.
+proc undelay_tap {tap_name stages} {
+  global block
+  set tap [$block findInst $tap_name]
+  set delay [$block findInst ${tap_name}_delay_[expr {$stages - 1}]]
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  $tap setDoNotTouch 0
+  $delay setDoNotTouch 0
+  [$tap findITerm A] disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  [$tap findITerm A] connect $input
+  $tap setDoNotTouch 1
+}
+
+# The link taps' registers are balanced on their own below.
+set link_pins {}
+dict for {tap_name entry} $link_taps {
+  lappend link_pins {*}[link_register_pins $tap_name [lindex $entry 0]]
+}
+set top_pins {}
+foreach pin [clk_register_pins] {
+  if {$pin ni $link_pins} {
+    lappend top_pins $pin
+  }
+}
 set delay_stages {clock_top_tap 0 clock_trunk_partitions 0}
 for {set stage 0} {$stage <= $top_delay_longest} {incr stage} {
   set partition_times [partition_latency slow SS]
@@ -171,6 +310,91 @@ for {set stage 0} {$stage <= $top_delay_longest} {incr stage} {
   dict incr delay_stages $early
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Whole delay stages go ahead of each link tap while they bring its registers
+# nearer to the partition's at SS. The last stage's size is then chosen for
+# the smaller of the two corners' offsets, since a stage is 15 to 25 ps.
+proc link_offsets {pins index} {
+  set offsets {}
+  foreach {scene corner} {slow SS fast FF} {
+    lassign [arrival_spread $pins $scene] mean
+    lappend offsets [expr {$mean - [lindex [partition_latency $scene $corner] $index]}]
+  }
+  return $offsets
+}
+# A link tap that is late at SS even without delay stages holds the rest of
+# the tree back: the top's tap and the partitions' trunk take a stage each
+# until no link tap is late.
+while {[dict get $delay_stages clock_trunk_partitions] < $top_delay_longest} {
+  set late 0
+  dict for {tap_name entry} $link_taps {
+    lassign $entry gate index unit
+    if {[lindex [link_offsets [bank_pins $tap_name $gate] $index] 0] > $link_late_tolerance} {
+      set late 1
+    }
+  }
+  if {!$late} {
+    break
+  }
+  foreach tap_name {clock_top_tap clock_trunk_partitions} {
+    delay_tap $tap_name [dict get $delay_stages $tap_name]
+    dict incr delay_stages $tap_name
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+dict for {tap_name entry} $link_taps {
+  lassign $entry gate index unit
+  set pins [bank_pins $tap_name $gate]
+  dict set delay_stages $tap_name 0
+  set offsets [link_offsets $pins $index]
+  while {[dict get $delay_stages $tap_name] < $link_delay_longest} {
+    delay_tap $tap_name [dict get $delay_stages $tap_name]
+    dict incr delay_stages $tap_name
+    detailed_placement
+    estimate_parasitics -placement
+    set next [link_offsets $pins $index]
+    if {abs([lindex $next 0]) >= abs([lindex $offsets 0])} {
+      break
+    }
+    set offsets $next
+  }
+  # The last stage is sized, or taken out and the one before it sized,
+  # whichever leaves the smaller worst offset of the two corners.
+  set stages [dict get $delay_stages $tap_name]
+  lassign [trim_stage $tap_name [expr {$stages - 1}] $pins $index] with_master with_offset
+  undelay_tap $tap_name $stages
+  if {$stages > 1} {
+    lassign [trim_stage $tap_name [expr {$stages - 2}] $pins $index] without_master without_offset
+  } else {
+    estimate_parasitics -placement
+    set without_master none
+    set without_offset [tcl::mathfunc::max {*}[lmap value [link_offsets $pins $index] {expr {abs($value)}}]]
+  }
+  if {$without_offset <= $with_offset} {
+    dict incr delay_stages $tap_name -1
+    set best_master $without_master
+  } else {
+    if {$stages > 1} {
+      set previous [$block findInst ${tap_name}_delay_[expr {$stages - 2}]]
+      $previous setDoNotTouch 0
+      $previous swapMaster [$db findMaster $top_delay_buffer]
+      $previous setDoNotTouch 1
+    }
+    delay_tap $tap_name [expr {$stages - 1}]
+    set last [$block findInst ${tap_name}_delay_[expr {$stages - 1}]]
+    $last setDoNotTouch 0
+    $last swapMaster [$db findMaster $with_master]
+    $last setDoNotTouch 1
+    set best_master $with_master
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [link_offsets $pins $index] slow_offset fast_offset
+  puts [format "cts: %s, %d delay stages, last %s, registers %.1f ps at SS and %.1f ps at FF from u_proc%d's" \
+    $tap_name [dict get $delay_stages $tap_name] $best_master $slow_offset $fast_offset $index]
 }
 
 # MACRO CLOCK TAPS
@@ -226,6 +450,12 @@ foreach {scene corner} {slow SS fast FF} {
   puts $stream [format "%-28s %8.1f ps  %.1f to %.1f" "top registers at $scene" $mean $low $high]
   foreach index {0 1 2 3} time [partition_latency $scene $corner] {
     puts $stream [format "%-28s %8.1f ps  pin %.1f" "u_proc$index registers at $scene" $time [pin_arrival [get_pins u_proc$index/clk] $scene]]
+  }
+  dict for {tap_name entry} $link_taps {
+    lassign $entry gate index unit
+    lassign [arrival_spread [bank_pins $tap_name $gate] $scene] mean low high
+    puts $stream [format "%-28s %8.1f ps  %.1f to %.1f, u_proc%d at %.1f" "$tap_name at $scene" $mean $low $high \
+      $index [lindex [partition_latency $scene $corner] $index]]
   }
   dict for {name count} $tap_counts {
     puts $stream [format "%-28s %8.1f ps  %s, %d stages" "macro lag at $scene" [macro_lag $name $scene] $name $count]

@@ -48,7 +48,10 @@ set pin_layers {west {M4} east {M4} south {M5}}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set strap_pitch 5.4
-set top_strap_pitch 10.8
+# The chip's M8 lines reach the M7 straps only every 50 um on each rail, so
+# the straps carry the partitions' current along the row's height. The static
+# drop was 8.1% at a pitch of 10.8 um and 3.4% at 2.7 um.
+set top_strap_pitch 2.7
 set top_strap_width 0.544
 set via_cut_pitch {0.078 0.078}
 
@@ -73,6 +76,10 @@ set trunk_y 3.24
 set top_delay_buffer BUFx4_ASAP7_75t_L
 set top_delay_longest 16
 set top_balance_tolerance 12
+set link_delay_longest 16
+set link_repeater_spacing 100
+set link_late_tolerance 5
+set link_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
 set macro_clock_lag 10
 set macro_tap_longest 3
 set macro_tap_buffer BUFx2_ASAP7_75t_L
