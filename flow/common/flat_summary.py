@@ -9,7 +9,7 @@ ROW = re.compile(r"^(?P<kind>[a-z_]+)\s+(?P<name>\S+)\s+(?P<value>-?\d+(?:\.\d+)
                  r"(?P<unit>ps|s|MB|count)(?:\s+(?P<detail>.*))?$")
 END = re.compile(r"^end rows (?P<count>\d+)$")
 REQUIRED = [("drivers", "unannotated"), ("setup", "all"), ("setup_tns", "all"), ("hold", "all"),
-            ("hold_tns", "all"), ("runtime", "session"), ("memory", "peak")]
+            ("hold_tns", "all"), ("setup", "ports"), ("hold", "ports"), ("runtime", "session"), ("memory", "peak")]
 REQUIRED_KINDS = ["skew", "bank", "bank_mean", "lag_min", "lag_max"]
 SLACK_KINDS = ("setup", "hold", "setup_tns", "hold_tns")
 KINDS = SLACK_KINDS + ("drivers", "skew", "bank", "bank_mean", "lag_min", "lag_max", "runtime", "memory")
@@ -70,6 +70,10 @@ def check_session(rows, mode, corner, limits, failures, failed):
     for (kind, name), (value, detail) in rows.items():
         where = "%s %s in %s at %s" % (kind, name, mode, corner)
         problem = None
+        # Port paths are timed against the level's own mean clock arrival in
+        # that level's sign-off, so here they are shown and not judged.
+        if name == "ports":
+            continue
         if kind in SLACK_KINDS and value is not None and value < 0:
             problem = "%s is %.1f ps, negative%s" % (where, value, ", " + detail if detail else "")
         elif kind == "skew" and value > limits.skew_limit:
@@ -152,14 +156,17 @@ def main():
     add("loaded drivers without parasitics at %s / %s" % (slow, fast), "0",
         [(corner, "drivers", "unannotated") for corner in (slow, fast)],
         lambda mode: "%d / %d" % tuple(figure(mode, corner, "drivers", "unannotated") for corner in (slow, fast)))
-    add("setup at %s, worst (total)" % slow, ">= 0", [(slow, "setup", "all"), (slow, "setup_tns", "all")],
+    add("setup at %s between registers, worst (total)" % slow, ">= 0", [(slow, "setup", "all"), (slow, "setup_tns", "all")],
         lambda mode: "%.1f (%.1f)" % (figure(mode, slow, "setup", "all"), figure(mode, slow, "setup_tns", "all")))
-    add("hold at %s, worst (total)" % fast, ">= 0", [(fast, "hold", "all"), (fast, "hold_tns", "all")],
+    add("hold at %s between registers, worst (total)" % fast, ">= 0", [(fast, "hold", "all"), (fast, "hold_tns", "all")],
         lambda mode: "%.1f (%.1f)" % (figure(mode, fast, "hold", "all"), figure(mode, fast, "hold_tns", "all")))
     add("setup at %s / hold at %s" % (fast, slow), ">= 0", [(fast, "setup", "all"), (slow, "hold", "all")],
         lambda mode: "%.1f / %.1f" % (figure(mode, fast, "setup", "all"), figure(mode, slow, "hold", "all")))
 
-    boundaries = [name for kind, name in reference if kind == "setup" and name != "all"]
+    add("setup at %s / hold at %s, port paths included" % (slow, fast), "", [],
+        lambda mode: "%.1f / %.1f" % (figure(mode, slow, "setup", "ports"), figure(mode, fast, "hold", "ports")))
+
+    boundaries = [name for kind, name in reference if kind == "setup" and name not in ("all", "ports")]
 
     def worst_boundary(mode):
         found = [(figure(mode, slow, "setup", name), name) for name in boundaries

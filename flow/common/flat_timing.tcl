@@ -113,10 +113,40 @@ foreach line [split $annotation \n] {
 row drivers unannotated $unannotated count
 
 # WHOLE DESIGN
-row setup all [worst_slack -max] ps
-row setup_tns all [total_negative_slack -max] ps
-row hold all [worst_slack -min] ps
-row hold_tns all [total_negative_slack -min] ps
+# Paths between registers and macros are judged here. A port's budget counts
+# from the mean clock arrival of its own level, which the top's sign-off
+# reads over the top's registers and this session over the whole hierarchy,
+# so port paths are reported apart and judged by each level's own sign-off.
+proc internal_slack {delay} {
+  set worst ""
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] < 0 || [string first / $end] < 0} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  if {$worst eq ""} {
+    error "flat timing: no path between registers for $delay"
+  }
+  return [list $worst $total]
+}
+lassign [internal_slack max] worst total
+row setup all $worst ps
+row setup_tns all $total ps
+lassign [internal_slack min] worst total
+row hold all $worst ps
+row hold_tns all $total ps
+row setup ports [worst_slack -max] ps "every path, ports included"
+row hold ports [worst_slack -min] ps "every path, ports included"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/hold.rpt
 
