@@ -62,7 +62,7 @@ landing-checks-fail: $(BUILD)/window_proc/global_place/window_proc.odb flow/comm
 # the constraints of every level, the floorplan and scan check with its failing input,
 # the four-state reset check and the scan shift through every chain.
 ci: model-check bench mutants synth-forestay_fec window_proc-global-place landing-checks-fail \
-    equiv-window_proc-placed early check-floorplan check-floorplan-fails xcheck \
+    equiv-window_proc-placed early check-floorplan check-floorplan-fails feeds-check xcheck xcheck-fails \
     scan-shift-window_proc scan-shift-forestay_fec
 	@echo "ci: every landing check passed"
 

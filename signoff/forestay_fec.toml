@@ -1,4 +1,4 @@
-include = "signoff/forestay_fec.limits.toml"
+include = ["signoff/forestay_fec.limits.toml", "signoff/forestay_fec.feeds.toml"]
 design = "designs/forestay_fec.json"
 
 [files]

@@ -185,3 +185,15 @@ vt-share: $(PARTITION_DIR)/final/window_proc.def $(TOP_DIR)/final/forestay_fec.d
 	$(PYTHON) flow/common/vt_share.py $(PARTITION_DIR)/final/window_proc.def
 	$(PYTHON) flow/common/vt_share.py $(TOP_DIR)/final/forestay_fec.def
 .PHONY: vt-share
+
+# FEED POINTS
+# The top's IR drop is fed where the chip's M8 grid would cross its M7 straps.
+# The committed list is generated from the floorplan, where the grid is built,
+# and must equal a fresh one.
+feeds: $(TOP_DIR)/floorplan/forestay_fec.odb flow/forestay_fec/feed_points.py
+	$(PYTHON) flow/forestay_fec/feed_points.py $(TOP_DIR)/floorplan/forestay_fec.def signoff/forestay_fec.feeds.toml
+
+feeds-check: $(TOP_DIR)/floorplan/forestay_fec.odb flow/forestay_fec/feed_points.py
+	$(PYTHON) flow/forestay_fec/feed_points.py $(TOP_DIR)/floorplan/forestay_fec.def $(TOP_DIR)/floorplan/feeds.toml
+	cmp $(TOP_DIR)/floorplan/feeds.toml signoff/forestay_fec.feeds.toml
+.PHONY: feeds feeds-check
