@@ -81,8 +81,9 @@ signoff-window_proc: window_proc-final window_proc-views
 signoff-forestay_fec: forestay_fec-final
 	$(SIGNOFF) run signoff/forestay_fec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-own-checks: flat-timing flat-timing-fails utilization vt-share xcheck
-	$(MAKE) scan-shift-window_proc scan-shift-forestay_fec SCAN_STAGE=final
+own-checks:
+	$(MAKE) -k flat-timing flat-timing-fails utilization vt-share xcheck scan-shift-window_proc \
+	  scan-shift-forestay_fec xcheck-final SCAN_STAGE=final
 
 # Each part runs even when one before it fails, and the target fails at the end
 # if any of them did.

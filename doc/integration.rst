@@ -71,12 +71,21 @@ Interfaces
 Power
 -----
 
-The top's M7 straps are the supply pins of the engine. Feed points are taken at
-the crossings of the M7 straps with the chip's M8 grid, which we assume has a
-pitch of 50 um on each rail. The static IR drop budget of 3% a rail is split as
+The top's M7 straps are the supply pins of the engine. They run upright at a
+pitch of 2.7 um on each rail. Feed points are taken at the crossings of the M7
+straps with the chip's M8 grid, which we assume has a line of each rail every
+50 um, VDD at multiples of 50 um from the engine's origin and VSS half a pitch
+further. The list of points is generated from the floorplan into the top's
+sign-off configuration. The static IR drop budget of 3% a rail is split as
 1.0% inside a partition and 2.0% in the top, measured at the workload's power
-with those feed points. A chip grid with a wider pitch needs the top's drop to be
-measured again.
+with those feed points.
+
+The partition meets its share (0.92% on VDD). The top does not yet: with these
+feed points the drop was 3.4% on VDD and 3.2% on VSS at 701 mW, most of it in
+the M7 straps between two M8 lines and in the partitions' M6 pins. A chip grid
+with M8 lines every 25 um, or straps on M8 over the engine, is needed to reach
+2.0%. A chip grid with a wider pitch or another offset needs the top's drop to
+be measured again.
 
 Late change
 -----------

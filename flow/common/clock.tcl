@@ -97,14 +97,42 @@ proc take_macro_clocks {masters} {
     if {[[$inst getMaster] getName] ni $masters} {
       continue
     }
+    set roots {}
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in $macro_clock_terms && [$iterm getNet] ne "NULL"} {
-        dict set macro_roots [$inst getName] [[$iterm getNet] getName]
+        dict set roots [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }
+    }
+    if {[llength [lsort -unique [dict values $roots]]] == 1} {
+      dict set macro_roots [$inst getName] [lindex [dict values $roots] 0]
+    } else {
+      dict for {pin root} $roots {
+        dict set macro_roots [$inst getName]:$pin $root
+      }
+    }
+    foreach iterm [macro_clock_iterms $inst] {
+      if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
       }
     }
   }
-  puts "cts: [dict size $macro_roots] macros taken off the clock nets"
+  puts "cts: [dict size $macro_roots] macro clock groups taken off the clock nets"
+}
+
+# A macro whose clock pins share one clock is one entry, named as the
+# instance. One whose read and write clocks differ has an entry for each pin,
+# named instance:pin, and each pin gets a tap in its own clock's tree.
+proc entry_inst {entry} {
+  return [[ord::get_db_block] findInst [lindex [split $entry :] 0]]
+}
+
+proc entry_iterms {entry} {
+  set inst [entry_inst $entry]
+  set pin [lindex [split $entry :] 1]
+  if {$pin eq ""} {
+    return [macro_clock_iterms $inst]
+  }
+  return [list [$inst findITerm $pin]]
 }
 
 proc macro_feed_pins {name} {
@@ -140,12 +168,12 @@ proc macro_clock_iterms {inst} {
 
 # The last stage is a tree buffer, because the macro's clock pins load it
 # like a full cluster of registers.
-proc build_macro_tap {inst leaf count buffer} {
+proc build_macro_tap {entry leaf count buffer} {
   set anchor [[$leaf getFirstOutput] getInst]
   set leaf [[$anchor findITerm A] getNet]
   set block [ord::get_db_block]
-  set index [lsearch -exact [dict keys $::macro_roots] [$inst getName]]
-  foreach iterm [macro_clock_iterms $inst] {
+  set index [lsearch -exact [dict keys $::macro_roots] $entry]
+  foreach iterm [entry_iterms $entry] {
     set net [$iterm getNet]
     if {$net ne "NULL"} {
       $net setDoNotTouch 0
@@ -170,7 +198,7 @@ proc build_macro_tap {inst leaf count buffer} {
       odb::dbNet_destroy $net
     }
   }
-  set pin_box [[lindex [macro_clock_iterms $inst] 0] getBBox]
+  set pin_box [[lindex [entry_iterms $entry] 0] getBBox]
   set leaf_box [$anchor getBBox]
   set input $leaf
   for {set stage 0} {$stage < $count} {incr stage} {
@@ -187,16 +215,16 @@ proc build_macro_tap {inst leaf count buffer} {
     $buffer_inst setDoNotTouch 1
     set input $net
   }
-  foreach iterm [macro_clock_iterms $inst] {
+  foreach iterm [entry_iterms $entry] {
     $iterm connect $input
   }
   $input setDoNotTouch 1
 }
 
-proc macro_lag {name scene} {
-  set inst [[ord::get_db_block] findInst $name]
+proc macro_lag {entry scene} {
+  set name [[entry_inst $entry] getName]
   set feed [arrival_spread [macro_feed_pins $name] $scene]
-  set macro_pin [get_pins "$name/[[[lindex [macro_clock_iterms $inst] 0] getMTerm] getName]"]
+  set macro_pin [get_pins "$name/[[[lindex [entry_iterms $entry] 0] getMTerm] getName]"]
   return [expr {[pin_arrival $macro_pin $scene] - [lindex $feed 0]}]
 }
 
@@ -209,12 +237,12 @@ proc hang_macro_clocks {lag longest buffer} {
   set tap_counts {}
   set tap_leaves {}
   dict for {name root} $macro_roots {
-    set inst [$block findInst $name]
+    set inst [entry_inst $name]
     set below [tree_nets_below [$block findNet $root]]
-    set pin_box [[lindex [macro_clock_iterms $inst] 0] getBBox]
+    set pin_box [[lindex [entry_iterms $name] 0] getBBox]
     set best ""
     set best_distance 0
-    foreach pin [macro_feed_pins $name] {
+    foreach pin [macro_feed_pins [$inst getName]] {
       set iterm [$block findITerm [get_full_name $pin]]
       set net [$iterm getNet]
       if {$net eq "NULL" || ![dict exists $below [$net getName]]} {
@@ -232,7 +260,7 @@ proc hang_macro_clocks {lag longest buffer} {
     }
     dict set tap_leaves $name $best
     dict set tap_counts $name 1
-    build_macro_tap $inst $best 1 $buffer
+    build_macro_tap $name $best 1 $buffer
   }
 
   set tap_lags {}
@@ -255,7 +283,7 @@ proc hang_macro_clocks {lag longest buffer} {
       }
       if {$next != $tried} {
         dict set tap_counts $name $next
-        build_macro_tap [$block findInst $name] [dict get $tap_leaves $name] $next $buffer
+        build_macro_tap $name [dict get $tap_leaves $name] $next $buffer
       }
     }
   }
