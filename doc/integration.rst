@@ -81,11 +81,11 @@ sign-off configuration. The static IR drop budget of 3% a rail is split as
 with those feed points.
 
 The partition meets its share (0.92% on VDD). The top does not yet: with these
-feed points the drop was 3.4% on VDD and 3.2% on VSS at 701 mW, most of it in
-the M7 straps between two M8 lines and in the partitions' M6 pins. A chip grid
-with M8 lines every 25 um, or straps on M8 over the engine, is needed to reach
-2.0%. A chip grid with a wider pitch or another offset needs the top's drop to
-be measured again.
+feed points the routed top dropped 3.46% on VDD and 3.22% on VSS at 704 mW,
+most of it along the M7 straps between two M8 lines and in the partitions' M6
+pins. We expect a chip grid with M8 lines closer than 50 um, or straps on M8
+over the engine, to be needed for 2.0%; neither has been measured. A chip grid
+with a wider pitch or another offset needs the top's drop to be measured again.
 
 Late change
 -----------
