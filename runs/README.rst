@@ -128,5 +128,35 @@ this table give the paths, causes and fixes.
      - 0 router violations
      - IR 0.92% VDD, 0.83% VSS
      - ``r08_partition_ir.rst``
+   * - r09
+     - window_proc
+     - whole sign-off run
+     - +64.8
+     - 0
+     - +8.5
+     - n/a
+     - drc pass
+     - SIGNOFF PASS, 84,048 cells, 55.3%
+     - ``r09_partition_signoff.rst``
+   * - r10
+     - forestay_fec
+     - whole sign-off run
+     - +67.3
+     - 0
+     - +6.9
+     - n/a
+     - drc pass
+     - FAIL: levels; open: power, ir
+     - ``r10_top_signoff.rst``
+   * - r11
+     - both, flat
+     - flat timing and own checks
+     - +49.9
+     - 0
+     - +9.0
+     - n/a
+     - n/a
+     - output link bank 47.7 ps early at SS
+     - ``r11_flat_timing.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.
