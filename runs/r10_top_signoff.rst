@@ -72,3 +72,8 @@ from 10.8 to 2.7 um the same run read 8.07% and 7.54%.
 Levels failed because the partition's clock script changed after its run
 (one tap a macro clock), which rebuilt the partition from its clock tree: the
 routed DEF came out identical (same SHA-256), but the GDS was streamed again.
+
+The partition's whole run was then repeated on that GDS and ended in
+``SIGNOFF PASS window_proc: 28 passed`` again, after which
+``signoff run signoff/forestay_fec.toml --only levels`` passed its item for
+``window_proc``.
