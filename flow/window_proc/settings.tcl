@@ -87,6 +87,19 @@ set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 15
 set tree_hold_margin 5
 set hold_margin 6
+# A link input needs 25 to 45 ps of hold delay at FF, which the repair builds
+# from two to four buffers. Each such input gets the kit's hold cells instead,
+# each from the smallest up, sized until its end meets link_hold_aim (ps) at
+# FF, above both repair margins, since global routing reads some inputs a few
+# ps worse; an end that the largest leaves short gets another, up to
+# link_hold_depth cells. A cell is placed or sized up only while the end keeps
+# link_hold_setup_floor (ps) of setup at SS. The platform bars the hold cells
+# from its own repairs with the rest of the *xp* cells; they are placed here
+# by name, and routed clean at the link inputs' pins.
+set link_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set link_hold_aim 10
+set link_hold_depth 2
+set link_hold_setup_floor 100
 
 # ROUTING
 # Lower layers keep more in hand for pin access. M6 keeps least, because its
