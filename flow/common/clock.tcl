@@ -236,22 +236,90 @@ proc macro_lag {entry scene} {
   return [expr {[pin_arrival $macro_pin $scene] - [lindex $feed 0]}]
 }
 
-# The chain is sized until the macro is clocked lag after the mean of its
-# feeding registers at the slow corner. Legalizing moves the chains a little,
-# so every length from one to longest stages is tried and the closest kept.
-# The chains start levels tree levels above the leaf nearest to the macro.
-proc hang_macro_clocks {lag longest buffer {levels 1}} {
-  global macro_roots tap_counts
+# The registers that feed the pins an entry's clock samples: a read clock
+# samples the inputs named r*, a write clock the w* ones, and an entry that
+# names the instance all its inputs.
+proc entry_feed_pins {entry} {
+  global macro_clock_terms
+  set name [[entry_inst $entry] getName]
+  set pin [lindex [split $entry :] 1]
+  set prefix [string range $pin 0 end-3]
+  set inputs {}
+  foreach input [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    set port [get_property $input lib_pin_name]
+    if {$port ni $macro_clock_terms && [string match $prefix* $port]} {
+      lappend inputs $input
+    }
+  }
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach driver [get_fanin -to $inputs -startpoints_only -flat] {
+    set iterm [$block findITerm [get_full_name $driver]]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      set cell [get_cells -of_objects $driver]
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  return [clock_pins_of [dict values $cells]]
+}
+
+# The lag of an entry's clock pin after the earliest register that feeds the
+# pins it samples.
+proc entry_lag {entry scene} {
+  set name [[entry_inst $entry] getName]
+  set feed [arrival_spread [entry_feed_pins $entry] $scene]
+  set macro_pin [get_pins "$name/[[[lindex [entry_iterms $entry] 0] getMTerm] getName]"]
+  return [expr {[pin_arrival $macro_pin $scene] - [lindex $feed 1]}]
+}
+
+# A chain's score is its worse distance from lag at SS and FF, and a chain
+# later than ceiling after its earliest register at either corner scores
+# worse than any on time.
+proc chain_score {name lag ceiling} {
+  set slow [entry_lag $name slow]
+  set fast [entry_lag $name fast]
+  set score [expr {max(abs($slow - $lag), abs($fast - $lag))}]
+  if {max($slow, $fast) > $ceiling || [chain_stub $name] > $::macro_stub_limit} {
+    set score [expr {$score + 1000}]
+  }
+  return [list $score $slow $fast]
+}
+
+# The length (um) from the tree buffer that a chain hangs on to the chain's
+# first stage: wire that loads the register tree above every leaf below it.
+proc chain_stub {name} {
+  set block [ord::get_db_block]
+  set index [lsearch -exact [dict keys $::macro_roots] $name]
+  set first [$block findInst macro_clock_${index}_0]
+  set driver [[[$first findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set from [[$driver getInst] getBBox]
+  set to [$first getBBox]
+  return [ord::dbu_to_microns [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]]
+}
+
+# Each entry's chain hangs on the net one to levels tree levels above the leaf
+# of its root's tree that clocks the nearest register feeding the pins it
+# samples, with one to longest stages. A chain whose first stage stands more
+# than macro_stub_limit from the tree buffer that feeds it scores like a late
+# one, since that wire slows every register below the buffer. All entries are first tried in each
+# setting together; then each entry in turn tries every setting with the
+# others held, and keeps the best. Legalizing moves the chains a little, so
+# each is timed in place.
+proc hang_macro_clocks {lag ceiling longest buffer {levels 1}} {
+  global macro_roots tap_counts tap_levels tap_leaves
   set block [ord::get_db_block]
   set tap_counts {}
+  set tap_levels {}
   set tap_leaves {}
   dict for {name root} $macro_roots {
-    set inst [entry_inst $name]
     set below [tree_nets_below [$block findNet $root]]
     set pin_box [[lindex [entry_iterms $name] 0] getBBox]
     set best ""
     set best_distance 0
-    foreach pin [macro_feed_pins [$inst getName]] {
+    foreach pin [entry_feed_pins $name] {
       set iterm [$block findITerm [get_full_name $pin]]
       set net [$iterm getNet]
       if {$net eq "NULL" || ![dict exists $below [$net getName]]} {
@@ -268,34 +336,67 @@ proc hang_macro_clocks {lag longest buffer {levels 1}} {
       error "cts: no leaf of $root clocks a register that feeds $name"
     }
     dict set tap_leaves $name $best
-    dict set tap_counts $name 1
-    build_macro_tap $name $best 1 $buffer $levels
   }
 
-  set tap_lags {}
-  for {set count 1} {$count <= $longest} {incr count} {
-    detailed_placement
-    estimate_parasitics -placement
-    dict for {name tried} $tap_counts {
-      set measured [macro_lag $name slow]
-      dict set tap_lags $name $tried $measured
-      puts [format "cts: %-40s %d stages, %.1f ps after its feeding registers" $name $tried $measured]
-      if {$count < $longest} {
-        set next [expr {$count + 1}]
-      } else {
-        set next 1
-        dict for {stages value} [dict get $tap_lags $name] {
-          if {abs($value - $lag) < abs([dict get $tap_lags $name $next] - $lag)} {
-            set next $stages
-          }
-        }
+  set scores {}
+  for {set level 1} {$level <= $levels} {incr level} {
+    for {set count 1} {$count <= $longest} {incr count} {
+      dict for {name leaf} $tap_leaves {
+        build_macro_tap $name $leaf $count $buffer $level
       }
-      if {$next != $tried} {
-        dict set tap_counts $name $next
-        build_macro_tap $name [dict get $tap_leaves $name] $next $buffer $levels
+      detailed_placement
+      estimate_parasitics -placement
+      dict for {name leaf} $tap_leaves {
+        dict set scores $name [list $level $count] [lindex [chain_score $name $lag $ceiling] 0]
       }
     }
   }
+  dict for {name leaf} $tap_leaves {
+    set chosen ""
+    dict for {key score} [dict get $scores $name] {
+      if {$chosen eq "" || $score < [dict get $scores $name $chosen]} {
+        set chosen $key
+      }
+    }
+    lassign $chosen level count
+    dict set tap_levels $name $level
+    dict set tap_counts $name $count
+    build_macro_tap $name $leaf $count $buffer $level
+  }
   detailed_placement
   estimate_parasitics -placement
+  refine_macro_clocks $lag $ceiling $longest $buffer $levels
+}
+
+proc refine_macro_clocks {lag ceiling longest buffer levels} {
+  global tap_counts tap_levels tap_leaves
+  dict for {name leaf} $tap_leaves {
+    set kept [list [dict get $tap_levels $name] [dict get $tap_counts $name]]
+    lassign [chain_score $name $lag $ceiling] best_score
+    set best $kept
+    for {set level 1} {$level <= $levels} {incr level} {
+      for {set count 1} {$count <= $longest} {incr count} {
+        if {[list $level $count] eq $kept} {
+          continue
+        }
+        build_macro_tap $name $leaf $count $buffer $level
+        detailed_placement
+        estimate_parasitics -placement
+        set score [lindex [chain_score $name $lag $ceiling] 0]
+        if {$score < $best_score} {
+          set best [list $level $count]
+          set best_score $score
+        }
+      }
+    }
+    lassign $best level count
+    dict set tap_levels $name $level
+    dict set tap_counts $name $count
+    build_macro_tap $name $leaf $count $buffer $level
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [chain_score $name $lag $ceiling] score slow fast
+    puts [format "cts: %-40s %d levels up, %d stages, %.1f ps at SS and %.1f ps at FF after its earliest feeding register" \
+      $name $level $count $slow $fast]
+  }
 }

@@ -86,9 +86,16 @@ foreach iterm $loads {
 # along the south strip, and is delayed below until its registers are clocked
 # with the partition's facing bank. Each tap is balanced on its link bank, the
 # registers that face the partition.
-# The output stage's coupled-read answers and its link captures are clocked
-# by clk itself, so its ungated registers join the east tap too.
+# The output stage's framer registers (its FIFO, decoded data and row state)
+# are clocked by clk itself, while its link bank is gated. The framer hangs on
+# a direct branch of the east tap: a buffer beside the tap whose net gets a
+# tree of its own, so the tap drives its clock gate and that buffer only.
+# Where the framer shared the tap's net, the builder hung the gate below a
+# tree root near the south strip, and the bank's clock ran about 190 um down
+# and back up: wire, whose delay changes less between SS and FF than the
+# cells of the partition's tree that the bank faces.
 set link_nets {}
+set direct_nets {}
 dict for {tap_name entry} $link_taps {
   lassign $entry gate index unit
   set gate_inst [$block findInst $gate]
@@ -107,12 +114,15 @@ dict for {tap_name entry} $link_taps {
   $clock_iterm disconnect
   $clock_iterm connect $tap_net
   if {$unit ne ""} {
+    set direct_net [trunk_buffer ${tap_name}_direct $tap_net $gate_x]
+    [$block findInst ${tap_name}_direct] setLocation $gate_x [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
     foreach iterm [$top_tap getITerms] {
       if {[$iterm isInputSignal] && [string first $unit [[$iterm getInst] getName]] == 0} {
         $iterm disconnect
-        $iterm connect $tap_net
+        $iterm connect $direct_net
       }
     }
+    lappend direct_nets $direct_net
   }
   lappend link_nets $tap_net
 }
@@ -126,7 +136,7 @@ dict for {tap_name entry} $link_taps {
 # its partition's bank in the flat timing, where it moved 17.5 ps before, so
 # the route stage's trim can bring it nearer to the partition at both corners.
 set gated_nets {}
-foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets] {
+foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets $direct_nets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -136,17 +146,37 @@ foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets] {
 }
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -library $gated_tree_library -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
-# A link tap that drives its gate alone needs no tree of its own.
+# A link tap drives its gate and its direct buffer only and needs no tree of
+# its own; the direct branches get one.
 set tree_nets [list [$top_tap getName] ring_clk]
-foreach net $link_nets {
-  if {[llength [$net getITerms]] > 2} {
-    lappend tree_nets [$net getName]
-  }
+foreach net $direct_nets {
+  lappend tree_nets [$net getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
 detailed_placement
 estimate_parasitics -placement
+
+# Clock pins of the registers on a tap's direct branch.
+proc direct_pins {tap_name} {
+  set below [dict create]
+  foreach {name depth} [tree_nets_below [[ord::get_db_block] findNet ${tap_name}_direct_out]] {
+    dict set below $name 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $below [[$iterm getNet] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# MACRO CLOCK TAPS
+# The memories' chains hang on the register trees before any balance, so
+# that the balance and the link trims below see their load.
+hang_macro_clocks $macro_clock_lag $macro_lag_ceiling $macro_tap_longest $macro_tap_buffer $macro_tap_levels
 
 # BALANCE
 # A partition's registers are clocked its view's clock tree delay after its
@@ -303,8 +333,9 @@ dict for {tap_name entry} $link_taps {
     $tap_name [dict get $delay_stages $tap_name] $best_master $slow_offset $fast_offset $index]
 }
 
-# MACRO CLOCK TAPS
-hang_macro_clocks $macro_clock_lag $macro_tap_longest $macro_tap_buffer $macro_tap_levels
+# The balance and the link trims moved the trees that the chains hang on, so
+# each chain is chosen again with the others held.
+refine_macro_clocks $macro_clock_lag $macro_lag_ceiling $macro_tap_longest $macro_tap_buffer $macro_tap_levels
 
 # PORT BUFFERS
 buffer_logic_inputs $port_buffer {clk ring_clk}
@@ -362,14 +393,20 @@ foreach {scene corner} {slow SS fast FF} {
     lassign [arrival_spread [bank_pins $tap_name $gate] $scene] mean low high
     puts $stream [format "%-28s %8.1f ps  %.1f to %.1f, u_proc%d's bank at %.1f" "$tap_name at $scene" $mean $low $high \
       $index [bank_latency $scene $corner $index]]
+    if {$unit ne ""} {
+      lassign [arrival_spread [direct_pins $tap_name] $scene] mean low high
+      puts $stream [format "%-28s %8.1f ps  %.1f to %.1f" "${tap_name}_direct at $scene" $mean $low $high]
+    }
   }
   dict for {name count} $tap_counts {
-    puts $stream [format "%-28s %8.1f ps  %s, %d stages" "macro lag at $scene" [macro_lag $name $scene] $name $count]
+    puts $stream [format "%-28s %8.1f ps  %s, %d levels up, %d stages" "macro lag at $scene" [entry_lag $name $scene] \
+      $name [dict get $tap_levels $name] $count]
   }
 }
 dict for {tap count} $delay_stages {
   puts $stream [format "%-28s %8d  %s" "delay stages" $count $tap]
 }
+
 puts $stream [format "%-28s %8d" "cells added by setup repair" $setup_cells]
 puts $stream [format "%-28s %8d" "hold buffers" $hold_buffers]
 close $stream

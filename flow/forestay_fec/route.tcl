@@ -185,8 +185,12 @@ dict for {tap_name record} $retrim {
       }
     }
   }
+  # The closest candidate is kept where it beats the present chain's
+  # extracted offsets by link_retrim_gain.
   set best $present
   set best_offsets $extracted
+  set closest ""
+  set closest_offsets ""
   foreach candidate $candidates {
     set_chain $tap_name $candidate
     estimate_parasitics -placement
@@ -195,10 +199,14 @@ dict for {tap_name record} $retrim {
     }]
     puts $stream [format "%-16s %-60s predicted %+6.1f ps at SS, %+6.1f ps at FF" $tap_name \
       [expr {[llength $candidate] ? [join $candidate " "] : "no stage"}] {*}$predicted]
-    if {[worse_offset $predicted] < [worse_offset $best_offsets] - $link_retrim_gain} {
-      set best $candidate
-      set best_offsets $predicted
+    if {$candidate ne $present && ($closest_offsets eq "" || [worse_offset $predicted] < [worse_offset $closest_offsets])} {
+      set closest $candidate
+      set closest_offsets $predicted
     }
+  }
+  if {$closest_offsets ne "" && [worse_offset $closest_offsets] < [worse_offset $extracted] - $link_retrim_gain} {
+    set best $closest
+    set best_offsets $closest_offsets
   }
   set_chain $tap_name $best
   puts $stream [format "%-16s extracted %+.1f / %+.1f ps with %d stages, kept %d stages (%s), predicted %+.1f / %+.1f ps" \
@@ -206,7 +214,19 @@ dict for {tap_name record} $retrim {
 }
 close $stream
 puts [exec cat $stage_dir/link_taps.rpt]
+# Only the chains' cells are legalized; every other placed cell is held.
+set held {}
+set chain_pattern "^([join [dict keys $link_taps] |])_delay_\\d+\$"
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![regexp $chain_pattern [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 

@@ -94,11 +94,17 @@ set link_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 set link_retrim_extra 2
 set link_retrim_gain 1
 # The end stages' memories are clocked before the registers that feed them,
-# like the partitions' macros: their chains start two tree levels above the
-# leaf nearest to each memory, and aim 15 ps before the mean of its feeding
-# registers at SS.
+# like the partitions' macros: each chain hangs on a net one to three tree
+# levels above the leaf nearest to its memory, with one to three stages, and
+# aims 15 ps before the earliest register that feeds the pins its clock
+# samples, at SS and at FF. A chain later than 3 ps before that register at
+# either corner is kept only where no other is on time, since routing moves
+# the chains by a few ps, and so is one whose first stage stands over 40 um
+# from the tree buffer that feeds it.
 set macro_clock_lag -15
-set macro_tap_levels 2
+set macro_lag_ceiling -3
+set macro_stub_limit 40
+set macro_tap_levels 3
 set macro_tap_longest 3
 set macro_tap_buffer BUFx2_ASAP7_75t_L
 
