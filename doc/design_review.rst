@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed four times by readers who had no part in it and worked
+The plan was reviewed five times by readers who had no part in it and worked
 concrete cases through it. Each row below is a case that broke the plan as it
 then stood, with the fix that the specification now carries and the test or
 run that covers it. Where a covering run has not yet passed, the README's
@@ -300,5 +300,78 @@ builds and before the release run. Where a row's fix does not begin with
        sized cells from the buffer list only.
      - minor
      - History moved to the run record; the sentence corrected.
+     - This specification.
+
+Fifth review: output stage's direct branch, memory chains, link input hold cells
+--------------------------------------------------------------------------------
+
+The output stage's clock gate was taken off the tree that it shared with the
+stage's framer registers, the end-stage memory chains were searched over more
+settings, and the partition's link inputs were given hold cells, on the
+development builds of run r20. A reader who had no part in the change
+reviewed it against the requirements and the specification after the first
+of those builds and before the release run. Every fix below went into the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Every register of the output stage's link bank is gated. The direct
+       branch holds the framer (472 registers), so the loop that balanced
+       its "bank registers" against the gated ones fell back to all of them
+       and could only make a late branch later. The specification said the
+       direct branch held the link captures.
+     - moderate
+     - The loop is taken out, and the tree stage reports the framer's
+       arrival beside the bank's. The specification names the framer.
+     - Tree stage summary, flat timing.
+   * - G2
+     - The memory chains were timed with all twelve in one setting and then
+       installed as an untimed mix. A chain moved 10.7 ps from its timed
+       lag, and a lag of -0.4 ps at FF was kept with no margin to the flat
+       check's 0 ps.
+     - moderate
+     - After the common sweep each chain is chosen again with the others
+       held, and a chain later than 3 ps before its earliest register at
+       either corner is kept only where none is on time.
+     - Tree stage log, flat timing macro clock lag rows.
+   * - G3
+     - The memory chains were hung after the balance and the link trims, on
+       shared tree nets. With them the east bank stood at +12.5 / +11.2 ps
+       at the tree stage and the top's registers 25 / 33 ps after the
+       partitions.
+     - moderate
+     - The chains hang before the balance, and are chosen again once after
+       the link trims. A chain whose first stage stands over 40 um from the
+       tree buffer that feeds it is not kept where another will do; one such
+       stub of 174 um had spread the output stage's framer registers over
+       73 ps at SS.
+     - Tree stage summary, flat timing.
+   * - G4
+     - The hold-cell step took every port-fed register end, four of them not
+       on a link (the ring reset and sequencer inputs).
+     - minor
+     - The step takes only ends whose path starts at a link port.
+     - Tree stage log.
+   * - G5
+     - The setup floor was not checked at the first placement, and a size
+       was judged before the swap. The hold cells bypass the platform's
+       dont-use list without a written reason.
+     - minor
+     - Each placement and size is checked after it is made and taken back
+       below the floor. The settings give the reason.
+     - Tree stage log.
+   * - G6
+     - The specification placed the memory chain below the leaf, while the
+       script hangs it on a net above the leaf.
+     - minor
+     - Reworded.
      - This specification.
 

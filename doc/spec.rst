@@ -558,8 +558,13 @@ after the mean with the derate, so an output is budgeted to change no earlier
 than 20 ps after the mean once the 8 ps uncertainty and a margin are taken
 off. The receiving bank may be clocked up to 10 ps after the sending one, so
 an input changes no earlier than 20 + 8 - 10 ps after its own mean, budgeted
-as 15 ps. The receiving registers then still need about 25 ps of hold delay
-each, which the hold repair builds from two or three buffers. The sequencer,
+as 15 ps. The receiving registers then still need 25 to 45 ps of hold delay
+each at FF, which the hold repair builds from two to four buffers. Each link
+input instead gets one of the kit's hold cells (HB1 to HB4, 17 to 41 ps at
+FF) ahead of its register, sized up from the smallest until its end keeps
+10 ps of hold at FF, and the repair mends what is left. Hold cells behind
+the link outputs' drivers were tried as well; they crowded the pin edges and
+overflowed global routing. The sequencer,
 reset and ring ports meet the top's own registers, which the top clocks
 within 12 ps of the partitions' mean, and keep 10 ps at an input and 20 ps at
 an output.
@@ -586,6 +591,15 @@ same wire and cells up to its clock pins.
   fed from the middle node through repeaters every 100 um along the south
   strip, and delay stages ahead of the tap bring its bank to the partition
   bank that it faces, at SS and at FF.
+- The output stage's link bank is gated, while its framer registers (FIFO,
+  decoded data and row state) run on ``clk`` itself. The framer hangs on a
+  direct branch: a buffer beside the east tap with a tree of its own, so the
+  tap drives its clock gate and that buffer only. A gate that hangs under a
+  tree shared with the framer is reached through the tree's root, which the
+  builder placed near the south strip, about 190 um of wire down and back up.
+  Wire delay changes less from SS to FF than the cells of the partition tree
+  that the bank faces, so the bank could not be within 10 ps of its
+  partition's at both corners.
 - A partition bank's arrival is the partition's clock pin arrival at the top,
   plus the bank's extracted arrival after the pin from the partition's view
   of that corner, plus what the pin's real clock edge adds to the tree. The
@@ -603,9 +617,19 @@ same wire and cells up to its clock pins.
   stage fewer to two more and each size of the last two stages, for the smaller
   worse offset of the two corners, and the changed stages are routed again.
 - The end stages' memories are clocked before the registers that feed them,
-  as in the partition: each hangs on a chain that starts two tree levels above
-  the leaf nearest to it, sized to come 15 ps before the mean of its feeding
-  registers at SS.
+  as in the partition. Each clock pin hangs on a chain of one to three
+  stages from a tree net one to three levels above the leaf that clocks the
+  nearest register feeding the pins that it samples (a read clock the read
+  address and enable, a write clock the write pins). The chains are hung
+  before the balance, so that it sees their load. Each setting is timed, and
+  the one that comes nearest to 15 ps before the earliest such register at
+  the worse of SS and FF is kept, unless it is later than 3 ps before that
+  register or its first stage stands over 40 um from the tree buffer that
+  feeds it, which loads every register below that buffer. After the balance
+  and the link trims each chain is chosen again with the others held.
+- After detailed routing only the delay chains' cells are legalized; every
+  other cell is held in place, and a new chain is kept only where its
+  predicted worse offset beats the present chain's extracted one by 1 ps.
 
 Sizes and margins
 -----------------
