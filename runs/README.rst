@@ -298,5 +298,25 @@ this table give the paths, causes and fixes.
      - n/a
      - output bank +14.2 ps at FF and input-stage memory read clocks +9.9 ps, missed; the rest pass
      - ``r19_closure_signoff.rst``
+   * - r20
+     - window_proc
+     - development build to detailed route, link input hold cells
+     - +45.1
+     - 0
+     - +8.1
+     - 7 tracks on 7 gcells
+     - 0
+     - hold cells and buffers 2,731 at the tree and 1,431 at global route
+     - ``r20_clock_builds.rst``
+   * - r20
+     - both, flat
+     - development builds: framer on its own branch, memory chains, stub limit
+     - +64.6
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - output bank -3.5 / +3.9 ps, top macro lag at most -8.3 ps; every flat figure passes
+     - ``r20_clock_builds.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.
