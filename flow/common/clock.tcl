@@ -285,26 +285,32 @@ proc chain_score {name lag ceiling} {
   return [list $score $slow $fast]
 }
 
-# The length (um) from the tree buffer that a chain hangs on to the chain's
-# first stage: wire that loads the register tree above every leaf below it.
+# The wire (um) that a chain adds to the register tree it hangs on: from its
+# first stage to the nearest other cell on that net. That wire slows every
+# register below the net.
 proc chain_stub {name} {
   set block [ord::get_db_block]
   set index [lsearch -exact [dict keys $::macro_roots] $name]
   set first [$block findInst macro_clock_${index}_0]
-  set driver [[[$first findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set from [[$driver getInst] getBBox]
   set to [$first getBBox]
-  return [ord::dbu_to_microns [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]]
+  set nearest ""
+  foreach iterm [[[$first findITerm A] getNet] getITerms] {
+    if {[$iterm getInst] eq $first} {
+      continue
+    }
+    set from [[$iterm getInst] getBBox]
+    set distance [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return [ord::dbu_to_microns $nearest]
 }
 
 # Each entry's chain hangs on the net one to levels tree levels above the leaf
 # of its root's tree that clocks the nearest register feeding the pins it
-# samples, with one to longest stages. A chain whose first stage stands more
-# than macro_stub_limit from the tree buffer that feeds it scores like a late
-# one, since that wire slows every register below the buffer. All entries are first tried in each
+# samples, with one to longest stages. A chain that adds more than
+# macro_stub_limit of wire to the tree scores like a late one. All entries are first tried in each
 # setting together; then each entry in turn tries every setting with the
 # others held, and keeps the best. Legalizing moves the chains a little, so
 # each is timed in place.

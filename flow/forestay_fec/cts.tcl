@@ -87,17 +87,14 @@ foreach iterm $loads {
 # with the partition's facing bank. Each tap is balanced on its link bank, the
 # registers that face the partition.
 # The output stage's framer registers (its FIFO, decoded data and row state)
-# are clocked by clk itself, while its link bank is gated. The framer hangs on
-# a direct branch of the east tap: a buffer beside the tap whose net gets a
-# tree of its own, so the tap drives its clock gate and that buffer only.
-# Where the framer shared the tap's net, the builder hung the gate below a
-# tree root near the south strip, and the bank's clock ran about 190 um down
-# and back up: wire, whose delay changes less between SS and FF than the
-# cells of the partition's tree that the bank faces.
+# run on clk itself and stay on the top's register tree, so the east tap
+# drives its gate only. Where the framer shared the tap's net, the builder
+# hung the gate below a tree root near the south strip, and the bank's clock
+# ran about 190 um down and back up: wire, whose delay changes less between
+# SS and FF than the cells of the partition's tree that the bank faces.
 set link_nets {}
-set direct_nets {}
 dict for {tap_name entry} $link_taps {
-  lassign $entry gate index unit
+  lassign $entry gate index
   set gate_inst [$block findInst $gate]
   set gate_box [$gate_inst getBBox]
   set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
@@ -113,17 +110,6 @@ dict for {tap_name entry} $link_taps {
   set clock_iterm [$gate_inst findITerm CLK]
   $clock_iterm disconnect
   $clock_iterm connect $tap_net
-  if {$unit ne ""} {
-    set direct_net [trunk_buffer ${tap_name}_direct $tap_net $gate_x]
-    [$block findInst ${tap_name}_direct] setLocation $gate_x [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
-    foreach iterm [$top_tap getITerms] {
-      if {[$iterm isInputSignal] && [string first $unit [[$iterm getInst] getName]] == 0} {
-        $iterm disconnect
-        $iterm connect $direct_net
-      }
-    }
-    lappend direct_nets $direct_net
-  }
   lappend link_nets $tap_net
 }
 
@@ -136,7 +122,7 @@ dict for {tap_name entry} $link_taps {
 # its partition's bank in the flat timing, where it moved 17.5 ps before, so
 # the route stage's trim can bring it nearer to the partition at both corners.
 set gated_nets {}
-foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets $direct_nets] {
+foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^ICG} [[$inst getMaster] getName]]} {
@@ -146,32 +132,12 @@ foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets $direct
 }
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -library $gated_tree_library -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
-# A link tap drives its gate and its direct buffer only and needs no tree of
-# its own; the direct branches get one.
+# A link tap drives its gate only and needs no tree of its own.
 set tree_nets [list [$top_tap getName] ring_clk]
-foreach net $direct_nets {
-  lappend tree_nets [$net getName]
-}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
 detailed_placement
 estimate_parasitics -placement
-
-# Clock pins of the registers on a tap's direct branch.
-proc direct_pins {tap_name} {
-  set below [dict create]
-  foreach {name depth} [tree_nets_below [[ord::get_db_block] findNet ${tap_name}_direct_out]] {
-    dict set below $name 1
-  }
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $below [[$iterm getNet] getName]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
 
 # MACRO CLOCK TAPS
 # The memories' chains hang on the register trees before any balance, so
@@ -229,13 +195,15 @@ proc trim_stage {tap_name stage pins index} {
 
 
 # The link taps' registers are balanced on their own below.
-set link_pins {}
+set link_pins [dict create]
 dict for {tap_name entry} $link_taps {
-  lappend link_pins {*}[link_register_pins $tap_name [lindex $entry 0]]
+  foreach pin [link_register_pins $tap_name [lindex $entry 0]] {
+    dict set link_pins [get_full_name $pin] 1
+  }
 }
 set top_pins {}
 foreach pin [clk_register_pins] {
-  if {$pin ni $link_pins} {
+  if {![dict exists $link_pins [get_full_name $pin]]} {
     lappend top_pins $pin
   }
 }
@@ -262,7 +230,7 @@ for {set stage 0} {$stage <= $top_delay_longest} {incr stage} {
 while {[dict get $delay_stages clock_trunk_partitions] < $top_delay_longest} {
   set late 0
   dict for {tap_name entry} $link_taps {
-    lassign $entry gate index unit
+    lassign $entry gate index
     if {[lindex [link_offsets [bank_pins $tap_name $gate] $index] 0] > $link_late_tolerance} {
       set late 1
     }
@@ -282,7 +250,7 @@ while {[dict get $delay_stages clock_trunk_partitions] < $top_delay_longest} {
 # nearer to the partition's at SS. The last stage's size is then chosen for
 # the smaller of the two corners' offsets, since a stage is 15 to 25 ps.
 dict for {tap_name entry} $link_taps {
-  lassign $entry gate index unit
+  lassign $entry gate index
   set pins [bank_pins $tap_name $gate]
   dict set delay_stages $tap_name 0
   set offsets [link_offsets $pins $index]
@@ -389,14 +357,10 @@ foreach {scene corner} {slow SS fast FF} {
     puts $stream [format "%-28s %8.1f ps  pin %.1f" "u_proc$index registers at $scene" $time [pin_arrival [get_pins u_proc$index/clk] $scene]]
   }
   dict for {tap_name entry} $link_taps {
-    lassign $entry gate index unit
+    lassign $entry gate index
     lassign [arrival_spread [bank_pins $tap_name $gate] $scene] mean low high
     puts $stream [format "%-28s %8.1f ps  %.1f to %.1f, u_proc%d's bank at %.1f" "$tap_name at $scene" $mean $low $high \
       $index [bank_latency $scene $corner $index]]
-    if {$unit ne ""} {
-      lassign [arrival_spread [direct_pins $tap_name] $scene] mean low high
-      puts $stream [format "%-28s %8.1f ps  %.1f to %.1f" "${tap_name}_direct at $scene" $mean $low $high]
-    }
   }
   dict for {name count} $tap_counts {
     puts $stream [format "%-28s %8.1f ps  %s, %d levels up, %d stages" "macro lag at $scene" [entry_lag $name $scene] \

@@ -2,10 +2,10 @@
 # The input stage's east link registers and the output stage's west ones hang
 # on taps of their own, which the tree stage builds and balances, and the
 # route stage balances again on extracted wires. Each entry names the tap's
-# clock gate, the partition that its bank faces, and the unit whose ungated
-# registers join the tap. The banks are the registers that face the partition.
-set link_taps [dict create clock_link_west [list u_input.u_gate.u_icg 0 {}] \
-  clock_link_east [list u_output.u_gate.u_icg 3 u_output.]]
+# clock gate and the partition that its bank faces. The banks are the
+# registers that face the partition.
+set link_taps [dict create clock_link_west [list u_input.u_gate.u_icg 0] \
+  clock_link_east [list u_output.u_gate.u_icg 3]]
 set link_banks [dict create clock_link_west {u_input.fwd_out_*} clock_link_east {u_output.link_* u_output.srv_*}]
 
 # A partition's timing view for one corner.

@@ -153,7 +153,7 @@ proc worse_offset {offsets} {
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set retrim [dict create]
 dict for {tap_name entry} $link_taps {
-  lassign $entry gate index unit
+  lassign $entry gate index
   set pins [bank_pins $tap_name $gate]
   dict set retrim $tap_name [list $pins [link_offsets $pins $index] [chain_masters $tap_name]]
 }
@@ -268,7 +268,7 @@ foreach scene {slow fast} {
   puts $stream [format "%-28s %8.1f ps  tns %.1f" "hold at $scene" [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
 dict for {tap_name entry} $link_taps {
-  lassign $entry gate index unit
+  lassign $entry gate index
   lassign [link_offsets [bank_pins $tap_name $gate] $index] slow fast
   puts $stream [format "%-28s %+8.1f ps at SS, %+.1f ps at FF from u_proc%d's bank, %d stages" "$tap_name bank" \
     $slow $fast $index [llength [chain_masters $tap_name]]]

@@ -99,8 +99,8 @@ set link_retrim_gain 1
 # aims 15 ps before the earliest register that feeds the pins its clock
 # samples, at SS and at FF. A chain later than 3 ps before that register at
 # either corner is kept only where no other is on time, since routing moves
-# the chains by a few ps, and so is one whose first stage stands over 40 um
-# from the tree buffer that feeds it.
+# the chains by a few ps, and so is one that adds over 40 um of wire to the
+# register tree that it hangs on.
 set macro_clock_lag -15
 set macro_lag_ceiling -3
 set macro_stub_limit 40
