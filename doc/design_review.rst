@@ -310,8 +310,9 @@ stage's framer registers, the end-stage memory chains were searched over more
 settings, and the partition's link inputs were given hold cells, on the
 development builds of run r20. A reader who had no part in the change
 reviewed it against the requirements and the specification after the first
-of those builds and before the release run. Every fix below went into the
-release run.
+of those builds and before the release run. The fixes of G2 to G6 went into
+the first clean run (r21); that of G1 was made after it, on development
+builds (r22).
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +330,12 @@ release run.
        and could only make a late branch later. The specification said the
        direct branch held the link captures.
      - moderate
-     - The loop is taken out, and the tree stage reports the framer's
-       arrival beside the bank's. The specification names the framer.
+     - The framer is back on the top's register tree, and the east tap
+       drives its gate only. In the first clean run (r21) the framer on its
+       own branch came 82 ps after the top's registers at SS, the hold repair
+       strung ten buffers on ``dec_ready``, and the late change's budget
+       could then not be met there; fed ahead of the tap's delay stages it
+       was still 23 ps late (r22). The specification names the framer.
      - Tree stage summary, flat timing.
    * - G2
      - The memory chains were timed with all twelve in one setting and then
@@ -349,10 +354,12 @@ release run.
        partitions.
      - moderate
      - The chains hang before the balance, and are chosen again once after
-       the link trims. A chain whose first stage stands over 40 um from the
-       tree buffer that feeds it is not kept where another will do; one such
-       stub of 174 um had spread the output stage's framer registers over
-       73 ps at SS.
+       the link trims. A chain that adds over 40 um of wire to the tree it
+       hangs on is not kept where another will do; one such stub of 174 um
+       had spread the output stage's framer registers over 73 ps at SS. In
+       r21 the stub was measured from the net's driver, which no chain met,
+       so the limit chose nothing; it is measured from the nearest cell on
+       the net since r22.
      - Tree stage summary, flat timing.
    * - G4
      - The hold-cell step took every port-fed register end, four of them not

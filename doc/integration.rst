@@ -90,8 +90,8 @@ stand for a line no wider than a strap, which would drop 55 mV in M8 alone.
 
 These figures were measured at 703.4 to 703.5 mW on the routed top built with
 this grid. The top meets its share with lines of one 2 um wire as well, but
-not with single points. In run r19 the partition drops 0.71% (VDD) and
-0.74% (VSS) against its 1.0%. A chip grid with a wider pitch, another offset or lines narrower than 2 um needs
+not with single points. In run r21 the partition drops 0.63% (VDD) and
+0.73% (VSS) against its 1.0%, and the top 1.47% and 1.28% at 715.6 mW. A chip grid with a wider pitch, another offset or lines narrower than 2 um needs
 the top's drop to be measured again.
 
 Late change
@@ -107,7 +107,10 @@ drawn away from their registers move back beside them, and a few cells are
 resized or given hold delay. The registers, the partitions, the clock tree, the
 macros and the grid stay as they are. On the base of run r19 the ECO changed
 755 instances (166 added, 314 resized and 550 moved, some of them both),
-against at most 800, and its list goes with the hand-off.
+against at most 800, and its list goes with the hand-off. On the bases of
+runs r21 and r22 the ECO stops at its global-route gate, with the LLR inputs
+21.5 ps short of the revision's budget (r22), so that revision is not built;
+the run records give the cause as far as it is known.
 
 Hand-off views
 --------------

@@ -592,30 +592,15 @@ same wire and cells up to its clock pins.
   strip, and delay stages ahead of the tap bring its bank to the partition
   bank that it faces, at SS and at FF.
 - The output stage's link bank is gated, while its framer registers (FIFO,
-  decoded data and row state) run on ``clk`` itself. The framer hangs on a
-  direct branch: a buffer beside the east tap with a tree of its own, so the
-  tap drives its clock gate and that buffer only. A gate that hangs under a
-  tree shared with the framer is reached through the tree's root, which the
-  builder placed near the south strip, about 190 um of wire down and back up.
-  Wire delay changes less from SS to FF than the cells of the partition tree
-  that the bank faces, so the bank could not be within 10 ps of its
-  partition's at both corners.
-- A partition bank's arrival is the partition's clock pin arrival at the top,
-  plus the bank's extracted arrival after the pin from the partition's view
-  of that corner, plus what the pin's real clock edge adds to the tree. The
-  view is timed with an ideal edge, while the trunk gives the pin an edge of
-  40 to 55 ps, which makes the partition's tree about 10 ps slower at SS and
-  5 ps at FF; the view's clock tree tables give that share.
-- The gated trees are built with the LVT buffer library as the tree
-  builder's library, which sets a sharper slew aim at the registers (32.6 ps
-  against 37.5 ps). The builder still sizes the cells by load and places SLVT
-  BUFx12f and BUFx16f cells. With the sharper aim the output stage's bank moves
-  less between SS and FF against its partition's bank, which leaves the trim
-  below room at both corners.
-- The tree stage balances on estimated wires. After detailed routing each
-  end-stage tap's delay chain is chosen again on the extracted wires, from one
-  stage fewer to two more and each size of the last two stages, for the smaller
-  worse offset of the two corners, and the changed stages are routed again.
+  decoded data and row state) run on ``clk`` itself and stay on the top's
+  register tree, so the east tap drives its clock gate only. A gate that
+  hangs under a tree shared with the framer is reached through the tree's
+  root, which the builder placed near the south strip, about 190 um of wire
+  down and back up. Wire delay changes less from SS to FF than the cells of
+  the partition tree that the bank faces, so the bank could not be within
+  10 ps of its partition's at both corners. A framer on a tree of its own
+  beside the tap came 23 to 82 ps after the top's registers, since its
+  registers spread over the stage.
 - The end stages' memories are clocked before the registers that feed them,
   as in the partition. Each clock pin hangs on a chain of one to three
   stages from a tree net one to three levels above the leaf that clocks the
@@ -624,8 +609,8 @@ same wire and cells up to its clock pins.
   before the balance, so that it sees their load. Each setting is timed, and
   the one that comes nearest to 15 ps before the earliest such register at
   the worse of SS and FF is kept, unless it is later than 3 ps before that
-  register or its first stage stands over 40 um from the tree buffer that
-  feeds it, which loads every register below that buffer. After the balance
+  register or it adds over 40 um of wire to the register tree that it hangs
+  on, which slows every register below that net. After the balance
   and the link trims each chain is chosen again with the others held.
 - After detailed routing only the delay chains' cells are legalized; every
   other cell is held in place, and a new chain is kept only where its
