@@ -318,5 +318,75 @@ this table give the paths, causes and fixes.
      - n/a
      - output bank -3.5 / +3.9 ps, top macro lag at most -8.3 ps; every flat figure passes
      - ``r20_clock_builds.rst``
+   * - r21
+     - window_proc
+     - whole sign-off from a clean checkout
+     - +77.8
+     - 0
+     - +8.4
+     - 7 tracks on 7 gcells
+     - drc pass
+     - SIGNOFF PASS, release bars PASS; IR 0.732%; 78,116 cells; 4,162 hold cells and buffers
+     - ``r21_closure_signoff.rst``
+   * - r21
+     - forestay_fec
+     - whole sign-off from a clean checkout
+     - +15.7
+     - 0
+     - +9.2
+     - n/a
+     - drc pass
+     - SIGNOFF PASS, release bars PASS; 24,435 cells
+     - ``r21_closure_signoff.rst``
+   * - r21
+     - forestay_fec_north
+     - late change ECO, global route
+     - -64.4
+     - n/a
+     - +13.4
+     - 0
+     - not run
+     - ECO stopped at its global-route gate (dec_ready); not built
+     - ``r21_closure_signoff.rst``
+   * - r21
+     - both, flat
+     - own checks
+     - +18.7
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - every flat figure passes; output bank -3.3 / +6.8 ps; skew 79.1 / 71.2 ps
+     - ``r21_closure_signoff.rst``
+   * - r22
+     - forestay_fec
+     - rebuilt in a copy of r21's clone, whole sign-off
+     - +56.6
+     - 0
+     - +8.9
+     - n/a
+     - drc pass
+     - SIGNOFF PASS; 24,624 cells; framer on the top's tree
+     - ``r22_framer_rebuild.rst``
+   * - r22
+     - forestay_fec_north
+     - late change ECO, global route
+     - -21.5
+     - n/a
+     - +13.0
+     - 0
+     - not run
+     - ECO stopped at its global-route gate (LLR inputs); not built
+     - ``r22_framer_rebuild.rst``
+   * - r22
+     - both, flat
+     - own checks
+     - +57.8
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - every flat figure passes; output bank -7.6 / +5.3 ps; skew 58.5 / 31.7 ps
+     - ``r22_framer_rebuild.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.
