@@ -403,6 +403,26 @@ foreach name $moved_ports {
 }
 puts "eco: $repeaters_added repeaters added"
 
+# A cell that grows takes the fill beside it, so that the legalizer finds room
+# next to where it stands; the fill is put back at the end.
+proc make_room {inst} {
+  global block room_reach
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - [dbu $room_reach]}]
+  set x_high [expr {[$box xMax] + [dbu $room_reach]}]
+  set y_low [expr {[$box yMin] - [dbu $room_reach]}]
+  set y_high [expr {[$box yMax] + [dbu $room_reach]}]
+  foreach other [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$near xMax] > $x_low && [$near xMin] < $x_high && [$near yMax] > $y_low && [$near yMin] < $y_high} {
+      odb::dbInst_destroy $other
+    }
+  }
+}
+
 # LEGALIZATION AND GLOBAL ROUTE
 # Only the ECO's cells may move: every other cell is locked for the legalizer and
 # given its status back afterwards. The wires of every net whose pins moved are
@@ -494,6 +514,7 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
     take_for_eco $driver
     $driver swapMaster $master
     $driver setDoNotTouch $kept
+    make_room $driver
     incr strengthened
   }
   settle
@@ -554,8 +575,16 @@ for {set round 0} {$round < $hold_delay_rounds} {incr round} {
 puts "eco: $port_stages delay stages for hold at the ports, $register_stages at registers"
 
 # SETUP
-# Ports short of setup get faster cells of the same size on their worst path, the
-# slowest first. Each swap is kept only if the design's hold at FF stays met.
+# A port short of setup gets faster cells on its failing paths. The paths from one
+# port fan out to many registers (llr_valid enables every capture register), so a
+# cell is weighed by the delay that it adds summed over the port's failing paths:
+# a buffer of the shared fan-out tree outweighs a gate that serves one register.
+# The heaviest setup_candidates cells each try a faster threshold voltage, the next
+# stronger drive and both; the trial that most reduces the port's shortfall (the sum
+# over its failing paths of what each lacks to port_margin) is kept, provided that
+# the port's hold at FF keeps hold_reserve, or what it had if that was less, and the
+# design's hold at FF falls no lower on the same terms. A new cell is taken only
+# while the ECO stays within eco_limit cells.
 proc faster_master {master} {
   global faster_vt db
   foreach {from to} $faster_vt {
@@ -565,48 +594,139 @@ proc faster_master {master} {
   }
   return NULL
 }
-set core_ports [core_ports $moved_ports]
-set swapped {}
-set faster 0
-foreach name $core_ports {
-  for {set tries 0} {$tries < $swap_limit && [port_slack $name max slow] < $port_margin} {incr tries} {
-    set port [get_ports $name]
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    set path [lindex [find_timing_paths $side $port -path_delay max -scene slow] 0]
-    set best ""
-    set best_delay 0
+proc usable {master} {
+  global dont_use_cells
+  if {$master eq "NULL"} {
+    return 0
+  }
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+# Faster and stronger versions of a master that the flow may use.
+proc setup_masters {master} {
+  set found {}
+  set stronger [stronger_master $master]
+  foreach start [list $master $stronger] {
+    if {![usable $start]} {
+      continue
+    }
+    if {$start ne $master} {
+      lappend found $start
+    }
+    set faster [faster_master $start]
+    while {[usable $faster]} {
+      lappend found $faster
+      set faster [faster_master $faster]
+    }
+  }
+  return [lsort -unique $found]
+}
+proc failing_paths {name} {
+  global port_margin
+  set port [get_ports $name]
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  return [find_timing_paths $side $port -path_delay max -scene slow -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $port_margin]
+}
+proc shortfall {name} {
+  global port_margin
+  set total 0
+  foreach path [failing_paths $name] {
+    set total [expr {$total + $port_margin - [get_property $path slack]}]
+  }
+  return $total
+}
+# The cells of the failing paths, heaviest first: each one's stage delays summed over
+# the paths.
+proc setup_weights {paths} {
+  global block
+  set weight [dict create]
+  foreach path $paths {
     set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set time [get_property $point arrival]
       if {[get_property $pin direction] eq "output" && ![get_property $pin is_port] && $previous ne ""} {
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst ne "NULL" && ![is_register $inst] && [faster_master [$inst getMaster]] ne "NULL" && \
-            $time - $previous > $best_delay && [$inst getName] ni $swapped} {
-          set best $inst
-          set best_delay [expr {$time - $previous}]
+        if {$inst ne "NULL" && ![is_register $inst]} {
+          if {![dict exists $weight [$inst getName]]} {
+            dict set weight [$inst getName] 0
+          }
+          dict set weight [$inst getName] [expr {[dict get $weight [$inst getName]] + $time - $previous}]
         }
       }
       set previous $time
     }
+  }
+  return [lmap {name delay} [lsort -stride 2 -index 1 -real -decreasing $weight] {set name}]
+}
+set core_ports [core_ports $moved_ports]
+set setup_swaps 0
+set resized 0
+foreach name $core_ports {
+  set lacking [shortfall $name]
+  for {set tries 0} {$tries < $swap_limit && $lacking > 0} {incr tries} {
+    set hold_floor [expr {min([worst_slack -min -scene fast], $hold_reserve)}]
+    set port_floor [expr {min([port_slack $name min fast], $hold_reserve)}]
+    set best ""
+    set best_lacking $lacking
+    set tried 0
+    foreach inst_name [setup_weights [failing_paths $name]] {
+      if {$tried >= $setup_candidates} {
+        break
+      }
+      if {![dict exists $eco_names $inst_name] && [dict size $eco_names] >= $eco_limit} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      set old [$inst getMaster]
+      set masters [setup_masters $old]
+      if {![llength $masters]} {
+        continue
+      }
+      incr tried
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      foreach master $masters {
+        $inst swapMaster $master
+        set after [shortfall $name]
+        if {$after < $best_lacking - 0.05 && [port_slack $name min fast] >= $port_floor && \
+            [worst_slack -min -scene fast] >= $hold_floor} {
+          set best [list $inst $master]
+          set best_lacking $after
+        }
+      }
+      $inst swapMaster $old
+      $inst setDoNotTouch $kept
+    }
     if {$best eq ""} {
       break
     }
-    set hold_before [worst_slack -min -scene fast]
-    set old [$best getMaster]
-    set kept [$best isDoNotTouch]
-    $best setDoNotTouch 0
-    $best swapMaster [faster_master $old]
-    if {[worst_slack -min -scene fast] < min(0, $hold_before)} {
-      $best swapMaster $old
-    } else {
-      incr faster
+    lassign $best inst master
+    set wider [expr {[$master getWidth] != [[$inst getMaster] getWidth]}]
+    set kept [$inst isDoNotTouch]
+    take_for_eco $inst
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+    if {$wider} {
+      make_room $inst
+      incr resized
     }
-    $best setDoNotTouch $kept
-    lappend swapped [$best getName]
+    puts [format "eco: %-16s %-24s %-28s shortfall %8.1f -> %8.1f ps" $name [$inst getName] [$master getName] $lacking $best_lacking]
+    set lacking $best_lacking
+    incr setup_swaps
   }
 }
-puts "eco: $faster of [llength $swapped] cells tried kept a faster threshold voltage"
+# Wider cells are legalized among the ECO's cells, and their nets routed again.
+if {$resized} {
+  global_route -start_incremental
+  settle
+}
+puts "eco: $setup_swaps cells made faster for setup, $resized of them wider"
 puts "eco: [dict size $eco_names] cells placed by the ECO"
 
 # REPORTS ON GLOBAL ROUTES

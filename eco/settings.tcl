@@ -24,6 +24,8 @@ set repeater_prefix north_repeater
 # SLEW
 set slew_limit 320
 set slew_rounds 3
+# Fill within this reach of a cell that grows gives way to it.
+set room_reach 2
 
 # HOLD
 # Global routes read the input ports' hold about 7 ps better than extraction.
@@ -35,7 +37,12 @@ set hold_delay_cost 40
 # SETUP
 set port_margin 5
 set faster_vt {_R _L _L _SL}
-set swap_limit 8
+set swap_limit 12
+set setup_candidates 6
+
+# COUNT
+# The late change may add, resize or move at most this many top instances.
+set eco_limit 800
 
 # ROUTING
 set route_threads 4
