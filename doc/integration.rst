@@ -107,10 +107,11 @@ drawn away from their registers move back beside them, and a few cells are
 resized or given hold delay. The registers, the partitions, the clock tree, the
 macros and the grid stay as they are. On the base of run r19 the ECO changed
 755 instances (166 added, 314 resized and 550 moved, some of them both),
-against at most 800, and its list goes with the hand-off. On the bases of
-runs r21 and r22 the ECO stops at its global-route gate, with the LLR inputs
-21.5 ps short of the revision's budget (r22), so that revision is not built;
-the run records give the cause as far as it is known.
+against at most 800. On the present base (run r23) the ECO changes 790
+instances (32 added, 497 resized and 739 moved), and the revision signs off at
+its own budgets with +3.5 ps of setup at SS on the LLR inputs; its list goes
+with the hand-off. That margin is thin because the base's hold buffers at the
+LLR capture registers lie on those paths, and the ECO may not take them out.
 
 Hand-off views
 --------------

@@ -388,5 +388,45 @@ this table give the paths, causes and fixes.
      - n/a
      - every flat figure passes; output bank -7.6 / +5.3 ps; skew 58.5 / 31.7 ps
      - ``r22_framer_rebuild.rst``
+   * - r23
+     - window_proc
+     - whole sign-off from a clean checkout of ``5474810``
+     - +77.8
+     - 0
+     - +8.4
+     - n/a
+     - drc pass
+     - SIGNOFF PASS, release bars PASS; DEF equal to r21's
+     - ``r23_release_signoff.rst``
+   * - r23
+     - forestay_fec
+     - whole sign-off from a clean checkout of ``5474810``
+     - +56.6
+     - 0
+     - +8.9
+     - n/a
+     - drc pass
+     - SIGNOFF PASS, release bars PASS; DEF equal to r22's
+     - ``r23_release_signoff.rst``
+   * - r23
+     - forestay_fec_north
+     - late change ECO, whole sign-off
+     - +3.5
+     - 0
+     - +9.3
+     - 0
+     - drc pass
+     - SIGNOFF PASS at the revision's budgets; 790 ECO instances of 800
+     - ``r23_release_signoff.rst``
+   * - r23
+     - both revisions, flat
+     - own checks
+     - +57.8
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - every flat figure passes for the base and the revision
+     - ``r23_release_signoff.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.

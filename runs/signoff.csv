@@ -15,20 +15,20 @@ forestay_fec,synth_cells,16904
 forestay_fec,timed_endpoints,28296
 forestay_fec,wire_length_um,312034
 forestay_fec_north,bench_block_cycles,163
-forestay_fec_north,cell_area_um2,3476.28
+forestay_fec_north,cell_area_um2,3535.82
 forestay_fec_north,coded_gbps,15.7055
 forestay_fec_north,core_area_um2,205846
 forestay_fec_north,die_area_um2,208308
 forestay_fec_north,excepted_endpoints,224
 forestay_fec_north,exceptions,12
-forestay_fec_north,hold_slack_ns,0.006049
+forestay_fec_north,hold_slack_ns,0.009309
 forestay_fec_north,max_delays_ns,1
 forestay_fec_north,period_ns,1
-forestay_fec_north,power_mw,718.261
-forestay_fec_north,setup_slack_ns,0.026453
-forestay_fec_north,synth_cells,17206
+forestay_fec_north,power_mw,716.193
+forestay_fec_north,setup_slack_ns,0.003504
+forestay_fec_north,synth_cells,16904
 forestay_fec_north,timed_endpoints,28296
-forestay_fec_north,wire_length_um,331929
+forestay_fec_north,wire_length_um,330452
 window_proc,bench_block_cycles,163
 window_proc,cell_area_um2,12381.5
 window_proc,core_area_um2,32094
