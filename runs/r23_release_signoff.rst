@@ -123,8 +123,10 @@ The release bars (``signoff run CONFIG --release``, each with its own
    release window_proc: SIGNOFF PASS window_proc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    release forestay_fec: SIGNOFF PASS forestay_fec: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The revision's release bars and ``make handoff`` were started at 14:25 and had
-not ended when this record was written; the README says what they gave.
+``make handoff`` ran after the sign-off in the same clone and wrote every view
+of the three levels (17 files each for the partition and the top, 18 for the
+revision). The revision's release bars were started at 14:25 and had not
+ended when this record was written.
 
 .. list-table::
    :header-rows: 1
