@@ -416,7 +416,7 @@ this table give the paths, causes and fixes.
      - +9.3
      - 0
      - drc pass
-     - SIGNOFF PASS at the revision's budgets; 790 ECO instances of 800
+     - SIGNOFF PASS at the revision's budgets, release bars PASS; 790 ECO instances of 800
      - ``r23_release_signoff.rst``
    * - r23
      - both revisions, flat

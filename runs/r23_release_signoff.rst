@@ -122,11 +122,21 @@ The release bars (``signoff run CONFIG --release``, each with its own
 
    release window_proc: SIGNOFF PASS window_proc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    release forestay_fec: SIGNOFF PASS forestay_fec: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   release forestay_fec_north: SIGNOFF PASS forestay_fec_north: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 ``make handoff`` ran after the sign-off in the same clone and wrote every view
 of the three levels (17 files each for the partition and the top, 18 for the
-revision). The revision's release bars were started at 14:25 and had not
-ended when this record was written.
+revision). The revision's release bars were first started at 14:25 and were
+stopped with the session before they ended; they ran again in the same clone,
+unchanged, on 8 jobs from 15:20 to 16:17 of the next day and passed. Their
+longest checks were drc (3,457 s), ir (3,284 s), lvs (1,958 s) and mutants
+(1,308 s). The mutant draw gave the top's figures: 28 of 30 caught (93.3%)
+and 14 of 20 control mutants (70%, at the bar), with the survivors that
+``r16_mutants.rst`` works through. Its figures line:
+
+.. code-block:: text
+
+   figures: bench_block_cycles=163 synth_cells=16904 die_area_um2=2.0831e+05 core_area_um2=2.0585e+05 cell_area_um2=3535.8 wire_length_um=3.3045e+05 power_mw=716.19 period_ns=1 setup_slack_ns=0.003504 hold_slack_ns=0.009309 timed_endpoints=28296 exceptions=12 excepted_endpoints=224 max_delays_ns=1 coded_gbps=15.706
 
 .. list-table::
    :header-rows: 1
