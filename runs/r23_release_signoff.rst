@@ -1,5 +1,5 @@
 r23: the late change built on the present base, and the release sign-off
-=======================================================================
+========================================================================
 
 Runs r21 and r22 left the late change's revision ``forestay_fec_north``
 stopped at its global-route gate, with the LLR inputs 21.5 ps and
