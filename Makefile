@@ -2,6 +2,7 @@ PYTHON ?= python3
 MODEL_ENV := PYTHONDONTWRITEBYTECODE=1 OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1
 SIGNOFF ?= signoff
 
+include flow/common/content.mk
 include tools/flow.mk
 include flow/common/layout.mk
 include eco/eco.mk
@@ -104,3 +105,8 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# CONTENT STAMPS
+# Every input that the rules above name by content gets its stamp brought up to
+# date here, before make compares any dates.
+$(call content_refresh)

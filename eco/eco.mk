@@ -9,22 +9,22 @@ ECO_LIMIT := 800
 # The late change is a scripted stage on the base's routed top: the pins move to
 # the north edge, the ports' buffers and repeaters are placed, and the changed nets
 # are routed again.
-$(NORTH_DIR)/route/forestay_fec_north.odb: $(TOP_DIR)/route/forestay_fec.odb $(NORTH_SCRIPTS)
+$(NORTH_DIR)/route/forestay_fec_north.odb: $(TOP_DIR)/route/forestay_fec.odb $(call content,$(NORTH_SCRIPTS))
 	$(call layout_step,eco/north.tcl)
 
 $(NORTH_DIR)/final/forestay_fec_north.def: $(NORTH_DIR)/route/forestay_fec_north.odb
 	@mkdir -p $(dir $@)
 	cp $(NORTH_DIR)/route/forestay_fec_north.def $@
 
-$(NORTH_DIR)/final/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+$(NORTH_DIR)/final/klayout.lyt: $(call content,$(KLAYOUT_TEMPLATE))
 	@mkdir -p $(dir $@)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
 	  --lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(dir $@)
 
 # The DEF keeps the top's design name, and so does the GDS's top cell.
 $(NORTH_DIR)/final/forestay_fec_north.gds: $(NORTH_DIR)/final/forestay_fec_north.def $(NORTH_DIR)/final/klayout.lyt \
   $(PARTITION_DIR)/final/window_proc.gds
-	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=forestay_fec -rd in_def=$< \
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=forestay_fec -rd in_def=$(NORTH_DIR)/final/forestay_fec_north.def \
 	  -rd in_files="$(KIT_GDS) $(PARTITION_DIR)/final/window_proc.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(NORTH_DIR)/final/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)gds.log 2>&1 || (tail -n 30 $(dir $@)gds.log; false)
@@ -39,7 +39,7 @@ forestay_fec_north-final: $(NORTH_DIR)/final/forestay_fec_north.def $(NORTH_DIR)
 north_timing = DB=$(1) SDC=$(2) PARASITICS=extracted REPORT_DIR=$(3) $(PNR_RUN) eco/timing.tcl \
   > $(3)/$(notdir $(basename $(2))).log 2>&1 || { tail -20 $(3)/$(notdir $(basename $(2))).log; false; }
 
-forestay_fec_north-modes: $(NORTH_DIR)/route/forestay_fec_north.odb eco/timing.tcl
+forestay_fec_north-modes: $(NORTH_DIR)/route/forestay_fec_north.odb $(call content,eco/timing.tcl)
 	mkdir -p $(NORTH_DIR)/modes/base $(NORTH_DIR)/modes/route
 	$(call north_timing,$(TOP_DIR)/route/forestay_fec.odb,eco/forestay_fec_north.func.sdc,$(NORTH_DIR)/modes/base)
 	$(call north_timing,$(NORTH_DIR)/route/forestay_fec_north.odb,eco/forestay_fec_north.func.sdc,$(NORTH_DIR)/modes/route)

@@ -35,9 +35,9 @@ handoff_session = PNR_THREADS=$(HANDOFF_THREADS) LEVEL=$(1) SETTINGS=$(HANDOFF_S
 # INPUTS, LAYOUT, NETLIST AND PARASITICS
 # The hand-off takes each level's layout as it was signed off and never
 # remakes it. Its inputs are therefore named by their absolute paths, which
-# no rule of the flow makes, so make only compares their times.
+# no rule of the flow makes, so make only compares their contents.
 define handoff_level
-$(HANDOFF_WORK)/$(1)/inputs: $$(wildcard $$(abspath $$(call handoff_inputs,$(1)))) $(HANDOFF_CONSTRAINTS)
+$(HANDOFF_WORK)/$(1)/inputs: $$(call content,$$(wildcard $$(abspath $$(call handoff_inputs,$(1)))) $(HANDOFF_CONSTRAINTS))
 	$$(if $$(call handoff_missing,$(1)),@echo "handoff: no hand-off of $(1) without $$(call handoff_missing,$(1))"; exit 1)
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)
 	touch $$@
@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/$(1)/$(1).def $(HANDOFF_DIR)/$(1)/$(1).gds &: $(HANDOFF_WORK)/$(1
 
 # The kit has one set of extraction rules, so the corners share one SPEF.
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_typical.spef \
-  $(HANDOFF_DIR)/$(1)/$(1)_fast.spef &: $(HANDOFF_WORK)/$(1)/inputs flow/common/flat_extract.tcl flow/common/kit.tcl
+  $(HANDOFF_DIR)/$(1)/$(1)_fast.spef &: $(HANDOFF_WORK)/$(1)/inputs $(call content,flow/common/flat_extract.tcl flow/common/kit.tcl)
 	DB=$(BUILD)/$(1)/route/$(1).odb SPEF=$(HANDOFF_DIR)/$(1)/$(1)_slow.spef NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	  PNR_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) flow/common/flat_extract.tcl > $(HANDOFF_WORK)/$(1)/extract.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_WORK)/$(1)/extract.log; false; }
@@ -80,7 +80,7 @@ endef
 
 define handoff_written_view
 $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/$(1).lef) $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib &: \
-  $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef flow/common/handoff.tcl flow/common/kit.tcl $(call handoff_partition_lib,$(1),$(2))
+  $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(call content,flow/common/handoff.tcl flow/common/kit.tcl) $(call handoff_partition_lib,$(1),$(2))
 	$(call handoff_session,$(1),STEP=view CORNER=$(HANDOFF_CORNER_$(2)) OUT_DIR=$(HANDOFF_DIR)/$(1) \
 	  SDC=$(HANDOFF_SDC_$(1)).func.sdc SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef PARTITION_LIB=$(call handoff_partition_lib,$(1),$(2))) \
 	  > $(HANDOFF_WORK)/$(1)/view_$(2).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)/view_$(2).log; false; }
@@ -91,7 +91,7 @@ endef
 # loaded. The setup session also writes the mode's constraints as read.
 define handoff_timing
 $(if $(filter slow,$(3)),$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc) $(HANDOFF_DIR)/$(1)/timing/$(2)_$(3)_$(4).rpt &: \
-  $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef flow/common/handoff.tcl flow/common/kit.tcl $(call handoff_partition_lib,$(1),$(3))
+  $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(call content,flow/common/handoff.tcl flow/common/kit.tcl) $(call handoff_partition_lib,$(1),$(3))
 	$(call handoff_session,$(1),STEP=timing MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) OUT_DIR=$(HANDOFF_DIR)/$(1) \
 	  SDC=$(HANDOFF_SDC_$(1)).$(2).sdc SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef PARTITION_LIB=$(call handoff_partition_lib,$(1),$(3))) \
 	  > $(HANDOFF_WORK)/$(1)/$(2)_$(3)_$(4).log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)/$(2)_$(3)_$(4).log; false; }

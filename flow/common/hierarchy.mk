@@ -13,17 +13,17 @@ FLAT_DB_window_proc ?= $(BUILD)/window_proc/route/window_proc.odb
 FLAT_DB_forestay_fec ?= $(BUILD)/forestay_fec/route/forestay_fec.odb
 FLAT_SDC_PREFIX ?= flow/constraints/forestay_fec
 define flat_level
-$(FLAT_DIR)/$(1).v: $(FLAT_DB_$(1)) flow/common/flat_extract.tcl flow/common/kit.tcl
+$(FLAT_DIR)/$(1).v: $(FLAT_DB_$(1)) $(call content,flow/common/flat_extract.tcl flow/common/kit.tcl)
 	@mkdir -p $(FLAT_DIR)
-	DB=$$< SPEF=$(FLAT_DIR)/$(1).spef NETLIST=$$@ $(PNR_RUN) flow/common/flat_extract.tcl \
+	DB=$(FLAT_DB_$(1)) SPEF=$(FLAT_DIR)/$(1).spef NETLIST=$$@ $(PNR_RUN) flow/common/flat_extract.tcl \
 	  > $(FLAT_DIR)/extract_$(1).log 2>&1 || { tail -n 30 $(FLAT_DIR)/extract_$(1).log; false; }
 endef
 $(foreach level,window_proc forestay_fec,$(eval $(call flat_level,$(level))))
 
 # FLAT TIMING
 # One session a mode and corner, in a folder such as func_ss.
-$(FLAT_DIR)/%/summary.rpt: $(FLAT_DIR)/window_proc.v $(FLAT_DIR)/forestay_fec.v flow/common/flat_timing.tcl \
-  flow/common/kit.tcl flow/window_proc/settings.tcl flow/forestay_fec/settings.tcl $(wildcard $(FLAT_SDC_PREFIX).*.sdc)
+$(FLAT_DIR)/%/summary.rpt: $(FLAT_DIR)/window_proc.v $(FLAT_DIR)/forestay_fec.v $(call content,flow/common/flat_timing.tcl \
+  flow/common/kit.tcl flow/window_proc/settings.tcl flow/forestay_fec/settings.tcl $(wildcard $(FLAT_SDC_PREFIX).*.sdc))
 	@mkdir -p $(dir $@)
 	FLAT_DIR=$(FLAT_DIR) FLAT_SDC_PREFIX=$(FLAT_SDC_PREFIX) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(PNR_RUN) flow/common/flat_timing.tcl > $(dir $@)flat_timing.log 2>&1 || { tail -n 30 $(dir $@)flat_timing.log; false; }

@@ -22,29 +22,31 @@ endef
   check-floorplan-window_proc check-floorplan-forestay_fec
 
 # PARTITION
-$(PARTITION_DIR)/floorplan/window_proc.odb: $(PARTITION_DIR)/synth/window_proc.v $(PARTITION_FLOORPLAN)
+$(PARTITION_DIR)/floorplan/window_proc.odb: $(PARTITION_DIR)/synth/window_proc.v $(call content,$(PARTITION_FLOORPLAN))
 	$(call layout_step,flow/window_proc/floorplan.tcl)
 
-$(PARTITION_DIR)/global_place/window_proc.odb: $(PARTITION_DIR)/floorplan/window_proc.odb flow/window_proc/global_place.tcl
+$(PARTITION_DIR)/global_place/window_proc.odb: $(PARTITION_DIR)/floorplan/window_proc.odb \
+  $(call content,flow/window_proc/global_place.tcl)
 	$(call layout_step,flow/window_proc/global_place.tcl)
 
-$(PARTITION_DIR)/place/window_proc.odb: $(PARTITION_DIR)/global_place/window_proc.odb flow/window_proc/place.tcl \
-  flow/window_proc/paths.tcl $(REPORTS)
+$(PARTITION_DIR)/place/window_proc.odb: $(PARTITION_DIR)/global_place/window_proc.odb \
+  $(call content,flow/window_proc/place.tcl flow/window_proc/paths.tcl $(REPORTS))
 	$(call layout_step,flow/window_proc/place.tcl)
 
-$(PARTITION_DIR)/global_route/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb flow/window_proc/global_route.tcl
+$(PARTITION_DIR)/global_route/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb \
+  $(call content,flow/window_proc/global_route.tcl)
 	$(call layout_step,flow/window_proc/global_route.tcl)
 
-$(PARTITION_DIR)/abstract/window_proc.lef: $(PARTITION_DIR)/place/window_proc.odb flow/window_proc/abstract.tcl
+$(PARTITION_DIR)/abstract/window_proc.lef: $(PARTITION_DIR)/place/window_proc.odb $(call content,flow/window_proc/abstract.tcl)
 	$(call layout_step,flow/window_proc/abstract.tcl)
 
 CLOCK_SCRIPTS := flow/common/clock.tcl flow/common/scan.tcl flow/common/ports.tcl
-$(PARTITION_DIR)/cts/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb flow/window_proc/cts.tcl \
-  flow/window_proc/settings.tcl $(CLOCK_SCRIPTS) flow/window_proc/paths.tcl $(REPORTS)
+$(PARTITION_DIR)/cts/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb $(call content,flow/window_proc/cts.tcl \
+  flow/window_proc/settings.tcl $(CLOCK_SCRIPTS) flow/window_proc/paths.tcl $(REPORTS))
 	$(call layout_step,flow/window_proc/cts.tcl)
 
-$(PARTITION_DIR)/route/window_proc.odb: $(PARTITION_DIR)/cts/window_proc.odb flow/window_proc/route.tcl \
-  flow/window_proc/settings.tcl
+$(PARTITION_DIR)/route/window_proc.odb: $(PARTITION_DIR)/cts/window_proc.odb \
+  $(call content,flow/window_proc/route.tcl flow/window_proc/settings.tcl)
 	$(call layout_step,flow/window_proc/route.tcl)
 
 # FINAL LAYOUT
@@ -56,19 +58,20 @@ KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KI
 KIT_GDS := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PARTITION_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
 EMPTY_CELLS := fake.*
+KLAYOUT_TEMPLATE := $(KIT_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(PARTITION_DIR)/final/window_proc.def: $(PARTITION_DIR)/route/window_proc.odb
 	@mkdir -p $(dir $@)
 	cp $(PARTITION_DIR)/route/window_proc.def $@
 
-$(PARTITION_DIR)/final/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+$(PARTITION_DIR)/final/klayout.lyt: $(call content,$(KLAYOUT_TEMPLATE))
 	@mkdir -p $(dir $@)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
 	  --lef-files $(KIT_LEFS) $(PARTITION_MACRO_LEFS) --reference-dir $(dir $@)
 
 $(PARTITION_DIR)/final/window_proc.gds: $(PARTITION_DIR)/final/window_proc.def $(PARTITION_DIR)/final/klayout.lyt
-	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=window_proc -rd in_def=$< \
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=window_proc -rd in_def=$(PARTITION_DIR)/final/window_proc.def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(PARTITION_DIR)/final/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)gds.log 2>&1 || (tail -n 30 $(dir $@)gds.log; false)
@@ -78,7 +81,10 @@ $(PARTITION_DIR)/final/window_proc.gds: $(PARTITION_DIR)/final/window_proc.def $
 # Each corner's view is written in a session of its own, with only that
 # corner's libraries loaded.
 VIEW_CORNERS := slow:SS typical:TT fast:FF
-$(PARTITION_DIR)/views/window_proc.lef: $(PARTITION_DIR)/route/window_proc.odb flow/window_proc/abstract.tcl
+PARTITION_VIEWS := $(PARTITION_DIR)/views/window_proc.lef $(foreach pair,$(VIEW_CORNERS), \
+  $(PARTITION_DIR)/views/window_proc_$(firstword $(subst :, ,$(pair))).lib \
+  $(PARTITION_DIR)/views/window_proc_$(firstword $(subst :, ,$(pair))).banks)
+$(PARTITION_VIEWS) &: $(PARTITION_DIR)/route/window_proc.odb $(call content,flow/window_proc/abstract.tcl)
 	@mkdir -p $(dir $@)
 	for pair in $(VIEW_CORNERS); do \
 	  ABSTRACT_STAGE=route VIEW_DIR=views VIEW_NAME=$${pair%%:*} VIEW_CORNER=$${pair##*:} \
@@ -99,7 +105,7 @@ window_proc-abstract: $(PARTITION_DIR)/abstract/window_proc.lef
 # The macro arrangements are compared at global route, each in a folder of
 # its own.
 ARRANGEMENTS := outward facing
-window_proc-arrangements: $(PARTITION_DIR)/synth/window_proc.v $(PARTITION_FLOORPLAN)
+window_proc-arrangements: $(PARTITION_DIR)/synth/window_proc.v $(call content,$(PARTITION_FLOORPLAN))
 	for arrangement in $(ARRANGEMENTS); do \
 	  dir=$(PARTITION_DIR)/arrangement_$$arrangement; mkdir -p $$dir; \
 	  for stage in floorplan global_place place global_route; do \
@@ -112,24 +118,28 @@ window_proc-arrangements: $(PARTITION_DIR)/synth/window_proc.v $(PARTITION_FLOOR
 	done
 
 # TOP
-$(TOP_DIR)/floorplan/forestay_fec.odb: $(TOP_DIR)/synth/forestay_fec.v $(PARTITION_DIR)/views/window_proc.lef $(TOP_FLOORPLAN)
+$(TOP_DIR)/floorplan/forestay_fec.odb: $(TOP_DIR)/synth/forestay_fec.v $(PARTITION_DIR)/views/window_proc.lef \
+  $(call content,$(TOP_FLOORPLAN))
 	$(call layout_step,flow/forestay_fec/floorplan.tcl)
 
-$(TOP_DIR)/global_place/forestay_fec.odb: $(TOP_DIR)/floorplan/forestay_fec.odb flow/forestay_fec/global_place.tcl
+$(TOP_DIR)/global_place/forestay_fec.odb: $(TOP_DIR)/floorplan/forestay_fec.odb \
+  $(call content,flow/forestay_fec/global_place.tcl)
 	$(call layout_step,flow/forestay_fec/global_place.tcl)
 
-$(TOP_DIR)/place/forestay_fec.odb: $(TOP_DIR)/global_place/forestay_fec.odb flow/forestay_fec/place.tcl $(REPORTS)
+$(TOP_DIR)/place/forestay_fec.odb: $(TOP_DIR)/global_place/forestay_fec.odb \
+  $(call content,flow/forestay_fec/place.tcl $(REPORTS))
 	$(call layout_step,flow/forestay_fec/place.tcl)
 
-$(TOP_DIR)/global_route/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb flow/forestay_fec/global_route.tcl
+$(TOP_DIR)/global_route/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb \
+  $(call content,flow/forestay_fec/global_route.tcl)
 	$(call layout_step,flow/forestay_fec/global_route.tcl)
 
-$(TOP_DIR)/cts/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb flow/forestay_fec/cts.tcl \
-  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl $(CLOCK_SCRIPTS) $(REPORTS)
+$(TOP_DIR)/cts/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb $(call content,flow/forestay_fec/cts.tcl \
+  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl $(CLOCK_SCRIPTS) $(REPORTS))
 	$(call layout_step,flow/forestay_fec/cts.tcl)
 
-$(TOP_DIR)/route/forestay_fec.odb: $(TOP_DIR)/cts/forestay_fec.odb flow/forestay_fec/route.tcl \
-  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl flow/common/clock.tcl $(REPORTS)
+$(TOP_DIR)/route/forestay_fec.odb: $(TOP_DIR)/cts/forestay_fec.odb $(call content,flow/forestay_fec/route.tcl \
+  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl flow/common/clock.tcl $(REPORTS))
 	$(call layout_step,flow/forestay_fec/route.tcl)
 
 TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef \
@@ -139,14 +149,14 @@ $(TOP_DIR)/final/forestay_fec.def: $(TOP_DIR)/route/forestay_fec.odb
 	@mkdir -p $(dir $@)
 	cp $(TOP_DIR)/route/forestay_fec.def $@
 
-$(TOP_DIR)/final/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+$(TOP_DIR)/final/klayout.lyt: $(call content,$(KLAYOUT_TEMPLATE))
 	@mkdir -p $(dir $@)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
 	  --lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(dir $@)
 
 $(TOP_DIR)/final/forestay_fec.gds: $(TOP_DIR)/final/forestay_fec.def $(TOP_DIR)/final/klayout.lyt \
   $(PARTITION_DIR)/final/window_proc.gds
-	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=forestay_fec -rd in_def=$< \
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=forestay_fec -rd in_def=$(TOP_DIR)/final/forestay_fec.def \
 	  -rd in_files="$(KIT_GDS) $(PARTITION_DIR)/final/window_proc.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP_DIR)/final/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)gds.log 2>&1 || (tail -n 30 $(dir $@)gds.log; false)
@@ -160,10 +170,10 @@ forestay_fec-place: $(TOP_DIR)/place/forestay_fec.odb
 forestay_fec-global-route: $(TOP_DIR)/global_route/forestay_fec.odb
 
 # PICTURES
-%/layout.png: %/window_proc.odb
+%/layout.png: %/window_proc.odb $(call content,flow/common/picture.tcl)
 	LEVEL=window_proc DEF=$*/window_proc.def PNG=$@ $(PICTURE) flow/common/picture.tcl > $*/picture.log 2>&1
 
-%/layout_top.png: %/forestay_fec.odb
+%/layout_top.png: %/forestay_fec.odb $(call content,flow/common/picture.tcl)
 	LEVEL=forestay_fec DEF=$*/forestay_fec.def PNG=$@ $(PICTURE) flow/common/picture.tcl > $*/picture.log 2>&1
 
 layout-pictures: $(PARTITION_DIR)/floorplan/layout.png $(PARTITION_DIR)/place/layout.png \
