@@ -26,7 +26,8 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(call kit_libs,$(vt))) $(RVT_LIBS)
 MACROS_window_proc := fakeregfile_64x64 fakeram7_64x256
 MACROS_forestay_fec := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(KIT_LIB)/$(macro).lib) $(VIEWS_$(1))
-# Once the partition has a slow timing view, the top is built against it.
+# Once the partition has a slow timing view, the top is built against it, and
+# synthesized again when the partition's layout makes a new view.
 VIEWS_forestay_fec = $(wildcard $(BUILD)/window_proc/views/window_proc_slow.lib)
 MACRO_OUTPUTS := fakeregfile_64x64:rdata_out fakeregfile_128x64:rdata_out fakeram7_64x256:rd_out
 
@@ -56,7 +57,8 @@ RTL_forestay_fec ?= $(or $(call design_files,forestay_fec), \
 
 # SYNTHESIS
 define synth_level
-$(BUILD)/$(1)/synth/$(1).v: $$(RTL_$(1)) $$(wildcard flow/constraints/$(1).*.sdc) tools/synth.tcl tools/flow.mk
+$(BUILD)/$(1)/synth/$(1).v: $$(call content,$$(RTL_$(1)) $$(wildcard flow/constraints/$(1).*.sdc) tools/synth.tcl tools/flow.mk \
+  $(SYNTH_LIBS) $(foreach macro,$(MACROS_$(1)),$(KIT_LIB)/$(macro).lib)) $$(VIEWS_$(1))
 	rm -rf $(BUILD)/$(1)/synth
 	mkdir -p $(BUILD)/$(1)/synth
 	/usr/bin/time -f '%e s wall, %U s user, %M kB peak' -o $(BUILD)/$(1)/synth/time.txt \
@@ -69,8 +71,8 @@ $(BUILD)/$(1)/synth/$(1).v: $$(RTL_$(1)) $$(wildcard flow/constraints/$(1).*.sdc
 	grep -h 'FLOW-040\|PROOF-001' $(BUILD)/$(1)/synth/synth.log
 	cat $(BUILD)/$(1)/synth/time.txt
 
-$(BUILD)/$(1)/synth/summary.txt: $(BUILD)/$(1)/synth/$(1).v tools/cell_summary.py
-	$(PYTHON) tools/cell_summary.py $(BUILD)/$(1)/synth/cell_usage.txt $$< \
+$(BUILD)/$(1)/synth/summary.txt: $(BUILD)/$(1)/synth/$(1).v $(call content,tools/cell_summary.py)
+	$(PYTHON) tools/cell_summary.py $(BUILD)/$(1)/synth/cell_usage.txt $(BUILD)/$(1)/synth/$(1).v \
 	  $(addprefix --macro ,$(MACRO_OUTPUTS)) $(addprefix --blackbox ,$(BLACKBOX_$(1))) > $$@
 	cat $$@
 
@@ -92,7 +94,7 @@ GOLDEN_X_forestay_fec ?= dont_care
 # The checker refuses inputs beside its job and paths through links, so it runs in the level's
 # real folder with the netlist and reference one folder down.
 define equiv_level
-$(BUILD)/$(1)/eqcheck/job.yaml: $(BUILD)/$(1)/synth/$(1).v tools/flow.mk
+$(BUILD)/$(1)/eqcheck/job.yaml: $(BUILD)/$(1)/synth/$(1).v $(call content,tools/flow.mk)
 	mkdir -p $(BUILD)/$(1)/eqcheck
 	{ echo "input_paths:"; \
 	  echo "  - ['synth/reference/$(1).v', 'synth/reference/$(1).v.boxes']"; \
@@ -139,13 +141,14 @@ PLACED_VTS := LVT SLVT RVT
 PLACED_LIBS := $(foreach vt,$(PLACED_VTS),$(call kit_libs,$(vt))) $(call macro_libs,window_proc)
 PLACED_EQ := $(BUILD)/window_proc/eqplaced
 
-$(PLACED_EQ)/in/net.v: $(BUILD)/window_proc/global_place/window_proc.odb flow/common/write_netlist.tcl tools/drop_ports.py
+$(PLACED_EQ)/in/net.v: $(BUILD)/window_proc/global_place/window_proc.odb \
+  $(call content,flow/common/write_netlist.tcl tools/drop_ports.py)
 	mkdir -p $(PLACED_EQ)/in
-	DB=$< NETLIST=$(PLACED_EQ)/placed.v $(PNR_RUN) flow/common/write_netlist.tcl > $(PLACED_EQ)/write_netlist.log 2>&1 \
+	DB=$(BUILD)/window_proc/global_place/window_proc.odb NETLIST=$(PLACED_EQ)/placed.v $(PNR_RUN) flow/common/write_netlist.tcl > $(PLACED_EQ)/write_netlist.log 2>&1 \
 	  || { tail -20 $(PLACED_EQ)/write_netlist.log; false; }
 	$(PYTHON) tools/drop_ports.py $(PLACED_EQ)/placed.v $@ window_proc scan_out
 
-$(PLACED_EQ)/in/ref.v: $(RTL_window_proc) tools/flow.mk
+$(PLACED_EQ)/in/ref.v: $(call content,$(RTL_window_proc) tools/flow.mk)
 	mkdir -p $(PLACED_EQ)/in
 	$(GATESYN) ref --top window_proc $(addprefix --lib ,$(PLACED_LIBS)) --remove-port scan_out \
 	  --findings $(PLACED_EQ)/ref.findings -o $@ $(RTL_window_proc) > $(PLACED_EQ)/ref.log 2>&1 \
@@ -186,7 +189,7 @@ XCHECK_FILES = $(RTL_forestay_fec) rtl/macros/fakeregfile_64x64.sv rtl/macros/fa
   rtl/macros/fakeram7_64x256.sv rtl/macros/ICGx1_ASAP7_75t_R.sv rtl/macros/AO22x1_ASAP7_75t_L.sv \
   rtl/macros/INVx1_ASAP7_75t_L.sv tests/xcheck/forestay_fec_xcheck_tb.sv
 
-$(BUILD)/xcheck/pass: $(XCHECK_FILES)
+$(BUILD)/xcheck/pass: $(call content,$(XCHECK_FILES))
 	mkdir -p $(BUILD)/xcheck
 	rm -f $@
 	$(POPPY) sim --timescale 1ns/1ps $(XCHECK_FILES) --top forestay_fec_xcheck_tb --seed 1 \
@@ -211,7 +214,7 @@ XCHECK_NETLISTS = $(BUILD)/forestay_fec/scan_final/cells.v $(SCAN_MODELS_foresta
   $(BUILD)/window_proc/scan_final/window_proc.v $(BUILD)/forestay_fec/scan_final/forestay_fec.v \
   tests/xcheck/forestay_fec_xcheck_tb.sv
 
-$(BUILD)/xcheck_final/pass: $(BUILD)/forestay_fec/scan_final/pass tests/xcheck/forestay_fec_xcheck_tb.sv
+$(BUILD)/xcheck_final/pass: $(BUILD)/forestay_fec/scan_final/pass $(call content,tests/xcheck/forestay_fec_xcheck_tb.sv)
 	mkdir -p $(BUILD)/xcheck_final
 	rm -f $@
 	$(POPPY) sim --timescale 1ns/1ps -nospecify $(XCHECK_NETLISTS) --top forestay_fec_xcheck_tb --seed 1 \
@@ -241,7 +244,7 @@ SCAN_NETLISTS_window_proc :=
 SCAN_NETLISTS_forestay_fec = $(BUILD)/window_proc/scan_$(SCAN_STAGE)/window_proc.v
 
 define scan_level
-$(BUILD)/$(1)/scan_$(SCAN_STAGE)/pass: $(BUILD)/$(1)/$(SCAN_STAGE)/$(1).def $(SCAN_SOURCES) $(SCAN_MODELS_$(1)) \
+$(BUILD)/$(1)/scan_$(SCAN_STAGE)/pass: $(BUILD)/$(1)/$(SCAN_STAGE)/$(1).def $(call content,$(SCAN_SOURCES) $(SCAN_MODELS_$(1))) \
     $$(if $$(SCAN_NETLISTS_$(1)),$(BUILD)/window_proc/scan_$(SCAN_STAGE)/pass)
 	mkdir -p $(BUILD)/$(1)/scan_$(SCAN_STAGE)
 	rm -f $$@
