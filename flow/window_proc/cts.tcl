@@ -3,6 +3,7 @@ source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/scan.tcl
 source flow/common/ports.tcl
+source flow/common/hold.tcl
 source flow/window_proc/settings.tcl
 
 set layout_dir build/$design
@@ -338,168 +339,59 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
+# SENDING REGISTERS
+# The registers that drive link outputs take the scan flop of a slower
+# threshold voltage, whose later output at FF keeps their ports' hold with
+# fewer cells, while the links keep hundreds of ps of setup.
+set link_prefixes [concat [dict get $pin_sides west] [dict get $pin_sides east]]
+set link_outputs [get_ports -filter "direction == output" [lmap prefix $link_prefixes {string cat $prefix *}]]
+set swapped 0
+foreach pin [port_register_pins $link_outputs] {
+  set inst [[$block findITerm [get_full_name $pin]] getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF\w+_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] && $vt ne $sending_register_vt} {
+    $inst swapMaster [$db findMaster $stem$sending_register_vt]
+    incr swapped
+  }
+}
+puts "cts: $swapped link output registers take the ${sending_register_vt}VT flop"
+estimate_parasitics -placement
+
 set before [llength [$block getInsts]]
+keep_output_paths $link_outputs 1
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+keep_output_paths $link_outputs 0
 set setup_cells [expr {[llength [$block getInsts]] - $before}]
 
-# HOLD REPAIR
-set misses [dict create macro 0 scan 0 input 0 output 0 other 0]
-foreach path [find_timing_paths -path_delay min -scene fast -slack_max $tree_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-  set end [get_full_name [get_property $path endpoint]]
-  set iterm [$block findITerm $end]
-  if {$iterm eq "NULL"} {
-    dict incr misses output
-  } elseif {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
-    dict incr misses input
-  } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-    dict incr misses macro
-  } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-    dict incr misses scan
-  } else {
-    dict incr misses other
-  }
+# HOLD CELLS
+# First each register input behind a link input gets a hold cell, sized until
+# its end keeps link_hold_aim; then every other end under the stage's margin
+# gets one, sized until it keeps the margin. The general hold repair comes
+# last, with a margin just under zero, so that it mends only an end that the
+# cells left failing and pads none that meets its margin.
+set classes [dict create]
+dict for {end entry} [hold_misses $tree_hold_margin $link_prefixes] {
+  dict incr classes [lindex $entry 0]
 }
-puts "cts: hold ends under the margin at fast before repair: $misses"
+puts "cts: ends under the margin at FF before the hold cells: $classes"
+set link_misses [dict filter [hold_misses $link_hold_aim $link_prefixes] script {end entry} {expr {[lindex $entry 0] eq "link"}}]
+set before [llength [$block getInsts]]
+set link_result [place_hold_cells [dict keys $link_misses] $link_hold_aim $hold_cells $hold_depth $link_hold_setup_floor link_hold {estimate_parasitics -placement}]
+set link_line [hold_cell_report {link input hold cells} $link_misses $link_hold_aim $link_result]
+puts "cts: $link_line"
 
-# LINK INPUT HOLD CELLS
-# Each register input that a link input's path misses hold at gets one hold
-# cell ahead of it, which is sized up while its end misses link_hold_aim at
-# FF. The output ports are left to the repair: hold cells behind their
-# drivers crowded the pin edges and overflowed global routing on 12 to 18
-# gcells.
-set link_prefixes [concat [dict get $pin_sides west] [dict get $pin_sides east]]
-proc input_hold_ends {aim} {
-  global link_prefixes
-  set block [ord::get_db_block]
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -scene fast -slack_max $aim -group_path_count 100000 -endpoint_path_count 1] {
-    set start [get_full_name [get_property $path startpoint]]
-    if {[string first / $start] >= 0} {
-      continue
-    }
-    set link 0
-    foreach prefix $link_prefixes {
-      if {[string match $prefix* $start]} {
-        set link 1
-      }
-    }
-    if {!$link} {
-      continue
-    }
-    set end [get_full_name [get_property $path endpoint]]
-    set iterm [$block findITerm $end]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] eq "SI"} {
-      continue
-    }
-    dict set ends $end [get_property $path slack]
-  }
-  return $ends
-}
-proc setup_slack_at {end} {
-  set paths [find_timing_paths -path_delay max -scene slow -to [get_pins $end]]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-# A cell that takes its end's setup at SS under link_hold_setup_floor is
-# taken out again, or sized back down. An end that the largest cell leaves
-# under the aim gets a second cell, up to link_hold_depth cells.
-proc remove_hold_cell {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-set hold_cells [dict create]
-set count 0
-set undone 0
-for {set depth 0} {$depth < $link_hold_depth} {incr depth} {
-  set added {}
-  dict for {end slack} [input_hold_ends $link_hold_aim] {
-    if {$depth > 0 && ![dict exists $hold_cells $end]} {
-      continue
-    }
-    set cell [insert_buffer -buffer_cell [lindex $link_hold_cells 0] -load_pins [get_pins $end] \
-      -buffer_name link_hold_$count -net_name link_hold_${count}_out]
-    if {[catch {get_full_name $cell} name]} {
-      set name [$cell getName]
-    }
-    dict lappend hold_cells $end [list $name 0]
-    lappend added $end
-    incr count
-  }
-  puts "cts: [llength $added] link input hold cells placed, [expr {$depth + 1}] deep"
-  if {[llength $added] == 0} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set kept {}
-  foreach end $added {
-    if {[setup_slack_at $end] < $link_hold_setup_floor} {
-      remove_hold_cell [lindex [dict get $hold_cells $end] end 0]
-      dict set hold_cells $end [lrange [dict get $hold_cells $end] 0 end-1]
-      if {[llength [dict get $hold_cells $end]] == 0} {
-        dict unset hold_cells $end
-      }
-      incr undone
-    } else {
-      lappend kept $end
-    }
-  }
-  estimate_parasitics -placement
-  for {set size 1} {$size < [llength $link_hold_cells]} {incr size} {
-    set missing [input_hold_ends $link_hold_aim]
-    set resized 0
-    foreach end $kept {
-      lassign [lindex [dict get $hold_cells $end] end] name index
-      if {![dict exists $missing $end] || $index != $size - 1} {
-        continue
-      }
-      set inst [$block findInst $name]
-      $inst swapMaster [[ord::get_db] findMaster [lindex $link_hold_cells $size]]
-      if {[setup_slack_at $end] < $link_hold_setup_floor} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $link_hold_cells $index]]
-        incr undone
-        continue
-      }
-      dict set hold_cells $end [lreplace [dict get $hold_cells $end] end end [list $name $size]]
-      incr resized
-    }
-    puts "cts: $resized link input hold cells sized to [lindex $link_hold_cells $size]"
-    if {$resized == 0} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
-set count 0
-dict for {end cells} $hold_cells {
-  incr count [llength $cells]
-}
-set sizes [lrepeat [llength $link_hold_cells] 0]
-dict for {end cells} $hold_cells {
-  foreach entry $cells {
-    lset sizes [lindex $entry 1] [expr {[lindex $sizes [lindex $entry 1]] + 1}]
-  }
-}
-puts "cts: $count link input hold cells at [dict size $hold_cells] ends, by size $sizes, $undone placements\
-  or sizes taken back for setup, [dict size [input_hold_ends $tree_hold_margin]] input ends still under the tree margin"
+set end_misses [hold_misses $tree_hold_margin $link_prefixes]
+set end_result [place_hold_cells [dict keys $end_misses] $tree_hold_margin $hold_cells $hold_depth $setup_margin end_hold {estimate_parasitics -placement}]
+set end_line [hold_cell_report {end hold cells} $end_misses $tree_hold_margin $end_result]
+puts "cts: $end_line"
+set hold_cell_total [expr {[llength [$block getInsts]] - $before}]
 
 set_opt_config -disable_buffer_pruning 1
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $tree_hold_margin
-set hold_buffers [expr {[llength [$block getInsts]] - $before + $count}]
+repair_timing -hold -hold_margin $hold_repair_margin
+set repair_buffers [expr {[llength [$block getInsts]] - $before}]
+set hold_buffers [expr {$hold_cell_total + $repair_buffers}]
+puts "cts: $hold_cell_total hold cells and $repair_buffers repair buffers for hold"
 
 detailed_placement
 global_connect
@@ -531,7 +423,13 @@ dict for {tap count} $delay_stages {
   puts $stream [format "%-28s %8d  %s" "delay stages" $count $tap]
 }
 puts $stream [format "%-28s %8d" "cells added by setup repair" $setup_cells]
+puts $stream [format "%-28s %8d" "hold cells at link inputs" [dict get $link_result placed]]
+puts $stream [format "%-28s %8d" "hold cells at other ends" [dict get $end_result placed]]
+puts $stream [format "%-28s %8d" "hold repair buffers" $repair_buffers]
 puts $stream [format "%-28s %8d" "hold buffers" $hold_buffers]
+puts $stream [format "%-28s %8s" "hold cells by name" [hold_cell_counts]]
+puts $stream $link_line
+puts $stream $end_line
 close $stream
 report_clock_skew -digits 1 > $stage_dir/clock.rpt
 report_clock_latency -digits 1 >> $stage_dir/clock.rpt

@@ -1,5 +1,8 @@
 source flow/common/kit.tcl
 source flow/common/reports.tcl
+source flow/common/clock.tcl
+source flow/common/hold.tcl
+source flow/common/estimates.tcl
 source flow/window_proc/settings.tcl
 
 set layout_dir build/$design
@@ -18,24 +21,53 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
+set clock_files [save_clock_parasitics $global_dir/clock]
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations -congestion_report_file $global_dir/congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_routes $clock_files
+# The port budgets count from the register whose clock arrives nearest the
+# mean, chosen when the constraints are read, so they are read again once the
+# stage's own wires are estimated.
+read_sdc $func_sdc
 
 # REPAIR ON GLOBAL ROUTES
 # Slews are held a margin below their limits, since extraction reads a few
-# long nets slower than the estimate.
+# long nets slower than the estimate. Ends that the global routes take under
+# the hold margin get their hold cells ahead of the setup repair, which mends
+# hold wherever it finds a miss, with buffers: the hold cell ahead of an end
+# is sized up, or else one is placed. A second round mends what the setup
+# repair took under the margin, and the general hold repair then mends only
+# what still misses.
 global_route -start_incremental
 set before [llength [$block getInsts]]
 repair_design -slew_margin $route_slew_margin
+set link_prefixes [concat [dict get $pin_sides west] [dict get $pin_sides east]]
+set route_misses [hold_misses $hold_margin $link_prefixes]
+set hold_before [llength [$block getInsts]]
+set route_result [place_hold_cells [dict keys $route_misses] $hold_margin $hold_cells $hold_depth $route_setup_margin route_hold [list estimate_routes $clock_files]]
+set hold_cell_total [expr {[llength [$block getInsts]] - $hold_before}]
+set route_hold_line [hold_cell_report "hold cells" $route_misses $hold_margin $route_result]
+puts "route: $route_hold_line"
+set link_outputs [get_ports -filter "direction == output" [lmap prefix $link_prefixes {string cat $prefix *}]]
+keep_output_paths $link_outputs 1
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+keep_output_paths $link_outputs 0
+set second_misses [hold_misses $hold_margin $link_prefixes]
+set hold_before [llength [$block getInsts]]
+set second_result [place_hold_cells [dict keys $second_misses] $hold_margin $hold_cells $hold_depth $route_setup_margin route_hold [list estimate_routes $clock_files]]
+incr hold_cell_total [expr {[llength [$block getInsts]] - $hold_before}]
+set second_line [hold_cell_report "hold cells after setup repair" $second_misses $hold_margin $second_result]
+puts "route: $second_line"
+set hold_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_repair_margin
+set repair_buffers [expr {[llength [$block getInsts]] - $hold_before}]
 set repair_cells [expr {[llength [$block getInsts]] - $before}]
+puts "route: $hold_cell_total hold cells and $repair_buffers repair buffers for hold"
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_routes $clock_files
 
 write_db $global_dir/$design.odb
 source flow/window_proc/paths.tcl
@@ -47,6 +79,11 @@ foreach scene {slow fast} {
   puts $stream [format "%-28s %8.1f ps  tns %.1f" "hold at $scene" [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
 puts $stream [format "%-28s %8d" "cells added by repair" $repair_cells]
+puts $stream [format "%-28s %8d" "hold cells" $hold_cell_total]
+puts $stream [format "%-28s %8d" "hold repair buffers" $repair_buffers]
+puts $stream [format "%-28s %8s" "hold cells by name" [hold_cell_counts]]
+puts $stream $route_hold_line
+puts $stream $second_line
 close $stream
 puts [exec cat $global_dir/summary.rpt]
 
@@ -68,6 +105,77 @@ set_thread_count $route_threads
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 pin_threads
 
+# HOLD ON EXTRACTED WIRES
+# The estimates before routing read a few ends' hold up to 10 ps better than
+# extraction does, most of them scan inputs of the output banks. Each end
+# under wire_hold_margin at either corner on the extracted wires gets the
+# smallest hold cell ahead of it where its setup at SS keeps
+# wire_hold_setup_floor, and the changed nets are routed again.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $func_sdc
+set wire_misses [dict create]
+foreach scene {fast slow} {
+  dict for {end entry} [hold_misses $wire_hold_margin $link_prefixes $scene] {
+    if {![dict exists $wire_misses $end] || [lindex $entry 1] < [lindex [dict get $wire_misses $end] 1]} {
+      dict set wire_misses $end [list [lindex $entry 0] [lindex $entry 1] $scene]
+    }
+  }
+}
+set wire_cells {}
+set wire_skipped {}
+set touched_nets [dict create]
+global_route -start_incremental
+dict for {end entry} $wire_misses {
+  if {[end_setup_slack $end] < $wire_hold_setup_floor} {
+    lappend wire_skipped $end
+    continue
+  }
+  set iterm [$block findITerm $end]
+  set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $end] getNet]}]
+  dict set touched_nets [$net getName] 1
+  set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [end_object $end] \
+    -buffer_name wire_hold_[llength $wire_cells] -net_name wire_hold_[llength $wire_cells]_out]
+  if {[catch {get_full_name $cell} name]} {
+    set name [$cell getName]
+  }
+  lappend wire_cells $name
+  dict set touched_nets [[[$block findInst $name] findITerm Y] getNet] getName] 1
+}
+if {[llength $wire_cells]} {
+  # Only the new cells may move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $wire_cells [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {net_name flag} $touched_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $wire_cells]} {
+  set_thread_count $route_threads
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  pin_threads
+}
+set wire_classes [dict create]
+dict for {end entry} $wire_misses {
+  dict incr wire_classes [lindex $entry 0]
+}
+set wire_hold_line [format "hold cells on extracted wires: %d ends under %.1f ps at FF or SS (%s), %d cells placed, %d left for their setup%s" \
+  [dict size $wire_misses] $wire_hold_margin [join [lmap {class count} $wire_classes {string cat $class " " $count}] ", "] \
+  [llength $wire_cells] [llength $wire_skipped] [expr {[llength $wire_skipped] ? ": [join $wire_skipped {, }]" : ""}]]
+puts "route: $wire_hold_line"
+
 # FILL
 filler_placement $fill_cells
 global_connect
@@ -87,11 +195,14 @@ write_def $stage_dir/$design.def
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $func_sdc
 report_stage $stage_dir $path_groups
 set stream [open $stage_dir/summary.rpt a]
 foreach scene {slow fast} {
   puts $stream [format "%-28s %8.1f ps  tns %.1f" "setup at $scene" [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene]]
   puts $stream [format "%-28s %8.1f ps  tns %.1f" "hold at $scene" [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
+puts $stream [format "%-28s %8s" "hold cells by name" [hold_cell_counts]]
+puts $stream $wire_hold_line
 close $stream
 puts [exec cat $stage_dir/summary.rpt]

@@ -85,21 +85,30 @@ set macro_buffer_fraction 0.5
 # TIMING REPAIR
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 15
-set tree_hold_margin 5
-set hold_margin 6
-# A link input needs 25 to 45 ps of hold delay at FF, which the repair builds
-# from two to four buffers. Each such input gets the kit's hold cells instead,
-# each from the smallest up, sized until its end meets link_hold_aim (ps) at
-# FF, above both repair margins, since global routing reads some inputs a few
-# ps worse; an end that the largest leaves short gets another, up to
-# link_hold_depth cells. A cell is placed or sized up only while the end keeps
-# link_hold_setup_floor (ps) of setup at SS. The platform bars the hold cells
-# from its own repairs with the rest of the *xp* cells; they are placed here
-# by name, and routed clean at the link inputs' pins.
-set link_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold margins at FF: the tree stage's on placement estimates, global
+# routing's on its own, each from the difference between that stage's
+# estimate and the extracted slack at the same ends, so that global routing
+# mends only ends that its wires made worse.
+set tree_hold_margin 3
+set hold_margin 2
+# The general repair comes last at each stage, and mends only ends that miss.
+set hold_repair_margin -0.1
+# After detailed routing, on extracted wires, at FF and SS.
+set wire_hold_margin 2
+set wire_hold_setup_floor 60
+# A link input needs 25 to 45 ps of hold delay at FF. Each gets one of the
+# kit's hold cells, sized up from the smallest until its end keeps
+# link_hold_aim (ps), above both margins, while it keeps
+# link_hold_setup_floor (ps) of setup at SS. Every other end under a stage's
+# margin then gets one, sized to the margin, while it keeps the stage's setup
+# margin. An end that the largest cell leaves short gets another, up to
+# hold_depth cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set link_hold_aim 10
-set link_hold_depth 2
+set hold_depth 2
 set link_hold_setup_floor 100
+# The registers that drive link outputs.
+set sending_register_vt R
 
 # ROUTING
 # Lower layers keep more in hand for pin access. M6 keeps least, because its
