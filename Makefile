@@ -91,7 +91,8 @@ signoff-forestay_fec_north: forestay_fec_north-final
 
 own-checks:
 	$(MAKE) -k flat-timing flat-timing-north flat-timing-fails utilization vt-share check-floorplan feeds-check xcheck \
-	  scan-shift-window_proc scan-shift-forestay_fec xcheck-final eco-count eco-count-fails SCAN_STAGE=final
+	  scan-shift-window_proc scan-shift-forestay_fec xcheck-final eco-count eco-count-fails hold-count hold-count-fails \
+	  SCAN_STAGE=final
 
 # Each part runs even when one before it fails, and the target fails at the end
 # if any of them did.

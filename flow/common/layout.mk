@@ -42,11 +42,11 @@ $(PARTITION_DIR)/abstract/window_proc.lef: $(PARTITION_DIR)/place/window_proc.od
 
 CLOCK_SCRIPTS := flow/common/clock.tcl flow/common/scan.tcl flow/common/ports.tcl
 $(PARTITION_DIR)/cts/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb $(call content,flow/window_proc/cts.tcl \
-  flow/window_proc/settings.tcl $(CLOCK_SCRIPTS) flow/window_proc/paths.tcl $(REPORTS))
+  flow/window_proc/settings.tcl $(CLOCK_SCRIPTS) flow/common/hold.tcl flow/window_proc/paths.tcl $(REPORTS))
 	$(call layout_step,flow/window_proc/cts.tcl)
 
 $(PARTITION_DIR)/route/window_proc.odb: $(PARTITION_DIR)/cts/window_proc.odb \
-  $(call content,flow/window_proc/route.tcl flow/window_proc/settings.tcl)
+  $(call content,flow/window_proc/route.tcl flow/window_proc/settings.tcl flow/common/clock.tcl flow/common/hold.tcl flow/common/estimates.tcl)
 	$(call layout_step,flow/window_proc/route.tcl)
 
 # FINAL LAYOUT
@@ -203,6 +203,27 @@ vt-share: $(PARTITION_DIR)/final/window_proc.def $(TOP_DIR)/final/forestay_fec.d
 	$(PYTHON) flow/common/vt_share.py $(PARTITION_DIR)/final/window_proc.def
 	$(PYTHON) flow/common/vt_share.py $(TOP_DIR)/final/forestay_fec.def
 .PHONY: vt-share
+
+# HOLD CELLS
+# The hold cells and hold buffers of the routed partition, against the
+# specification's 2,000. The count must fail on a copy of the DEF that holds
+# 2,001 more hold buffers, and on one with a component line it cannot read.
+hold-count: $(PARTITION_DIR)/final/window_proc.def flow/common/hold_count.py
+	$(PYTHON) flow/common/hold_count.py $(PARTITION_DIR)/final/window_proc.def
+
+hold-count-fails: $(PARTITION_DIR)/final/window_proc.def flow/common/hold_count.py
+	@mkdir -p $(PARTITION_DIR)/hold_count
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  extra = "".join("- hold%d BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n" % (900000 + i) for i in range(2001)); \
+	  text = re.sub(r"\nCOMPONENTS (\d+) ;\n", lambda m: "\nCOMPONENTS %d ;\n%s" % (int(m.group(1)) + 2001, extra), text, count=1); \
+	  open(sys.argv[2], "w").write(text)' $(PARTITION_DIR)/final/window_proc.def $(PARTITION_DIR)/hold_count/more.def
+	! $(PYTHON) flow/common/hold_count.py $(PARTITION_DIR)/hold_count/more.def > $(PARTITION_DIR)/hold_count/more.txt
+	grep -E '^FAIL: [0-9]+ hold cells and buffers in .*, over 2000$$' $(PARTITION_DIR)/hold_count/more.txt
+	sed -E '0,/^( *- link_hold_[0-9]+) HB[1-4]xp67_ASAP7_75t_R /s//\1 /' $(PARTITION_DIR)/final/window_proc.def \
+	  > $(PARTITION_DIR)/hold_count/broken.def
+	! $(PYTHON) flow/common/hold_count.py $(PARTITION_DIR)/hold_count/broken.def > $(PARTITION_DIR)/hold_count/broken.txt
+	grep -E '^FAIL: .*: link_hold_[0-9]+ is named for hold but is a \+$$' $(PARTITION_DIR)/hold_count/broken.txt
+.PHONY: hold-count hold-count-fails
 
 # FEED POINTS
 # The top's IR drop is fed where the chip's M8 grid would cross its M7 straps.
