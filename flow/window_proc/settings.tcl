@@ -93,8 +93,11 @@ set tree_hold_margin 3
 set hold_margin 2
 # The general repair comes last at each stage, and mends only ends that miss.
 set hold_repair_margin -0.1
-# After detailed routing, on extracted wires, at FF and SS.
-set wire_hold_margin 2
+# After detailed routing, on extracted wires, at FF and SS. The sign-off's own
+# extraction read hold at the ends under 10 ps up to 5.9 ps worse than the
+# stage's (1% of them by 4.0 ps or more), and failed two scan ends by 2.2 ps
+# where the stage had kept 2 ps.
+set wire_hold_margin 6
 set wire_hold_setup_floor 60
 # A link input needs 25 to 45 ps of hold delay at FF. Each gets one of the
 # kit's hold cells, sized up from the smallest until its end keeps
