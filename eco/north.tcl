@@ -18,6 +18,21 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# BASE PARASITICS
+# The ports are judged with every net that the ECO leaves as it was, the clock
+# tree among them, on the base's extracted wires, and only the nets that it
+# changes on their global routes. Judged on global routes alone, which price
+# the tree's wires without their wider spacing, a base rebuilt for release 1.1
+# took 55 delay stages for hold at the ports and 857 cells in all, and still
+# missed dec_ready's budget by 12 ps; judged this way it took none, met every
+# budget on global routes and stayed within 800 cells (run r24).
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set base_nets [dict create]
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
+set eco_nets [dict create]
+
 proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
@@ -428,7 +443,7 @@ proc make_room {inst} {
 # given its status back afterwards. The wires of every net whose pins moved are
 # drawn anew.
 proc settle {} {
-  global block eco_names touched_nets
+  global block eco_names touched_nets eco_nets base_nets global_dir
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $eco_names [$inst getName]]} {
@@ -446,11 +461,23 @@ proc settle {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set eco_nets [dict merge $eco_nets $touched_nets]
   set touched_nets [dict create]
   global_route -end_incremental
   estimate_parasitics -global_routing
+  set kept [lmap name [dict keys $base_nets] {expr {[dict exists $eco_nets $name] ? [continue] : $name}}]
+  write_spef -nets [get_nets $kept] $global_dir/base_kept.spef
+  read_spef $global_dir/base_kept.spef
 }
 settle
+
+# The port budgets count from the register whose clock arrives nearest the
+# mean, chosen when the constraints are read. Read with the base's database,
+# before any wire was estimated, they put the LLR ports of release 1.0's
+# revision 17.1 ps better at SS than the same budgets read on its extracted
+# wires, so they are read again here, before the ports are judged, and on the
+# extracted wires for the reports.
+read_sdc $revision_sdc
 
 # SLEW
 # A net of the ECO whose slew at SS comes within route_slew_margin percent of the
@@ -791,6 +818,7 @@ write_verilog -remove_cells $physical $stage_dir/$revision.v
 
 # REPORTS ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $revision_sdc
 port_table $stage_dir/ports.rpt $core_ports
 group_summary $stage_dir/summary.rpt $moved_ports
 report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical.rpt

@@ -14,6 +14,8 @@ if {$::env(PARASITICS) eq "extracted"} {
 } else {
   estimate_parasitics -placement
 }
+# The budgets' reference register is chosen again on these wires.
+read_sdc $::env(SDC)
 
 set moved_ports [concat $north_ports [lsort -dictionary [lmap port [get_ports ${north_bus}*] {get_full_name $port}]]]
 regexp {\.(\w+)\.sdc$} $::env(SDC) -> mode
