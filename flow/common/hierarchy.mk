@@ -68,7 +68,7 @@ UTILIZATION_MAX_forestay_fec := 55
 utilization_start = $(if $(wildcard $(BUILD)/$(1)/floorplan/$(1).def),--start $(BUILD)/$(1)/floorplan/$(1).def)
 
 define utilization_level
-utilization-$(1): $(BUILD)/$(1)/route/$(1).odb flow/common/utilization.py
+utilization-$(1): $(BUILD)/$(1)/route/$(1).odb $(BUILD)/window_proc/views/window_proc.lef flow/common/utilization.py
 	$(PYTHON) flow/common/utilization.py $(BUILD)/$(1)/route/$(1).def --lef $$(UTILIZATION_LEFS) \
 	  --max $(UTILIZATION_MAX_$(1)) $$(call utilization_start,$(1))
 endef
