@@ -260,3 +260,76 @@ proc keep_output_paths {ports keep} {
   }
   return $count
 }
+
+# After detailed routing: each end under margin at FF or SS on the extracted
+# wires gets the hold cell cell ahead of it, where its setup at SS keeps
+# setup_floor; only the new cells are legalized, the nets that they change are
+# routed again, and the constraints sdc are read again on the extracted wires
+# first, so that the budgets' reference register is chosen on them. Returns a
+# line for the stage's report.
+proc wire_hold_cells {margin setup_floor link_prefixes cell sdc drc_file threads} {
+  global platform_dir
+  set block [ord::get_db_block]
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  read_sdc $sdc
+  set misses [dict create]
+  foreach scene {fast slow} {
+    dict for {end entry} [hold_misses $margin $link_prefixes $scene] {
+      if {![dict exists $misses $end] || [lindex $entry 1] < [lindex [dict get $misses $end] 1]} {
+        dict set misses $end [list [lindex $entry 0] [lindex $entry 1] $scene]
+      }
+    }
+  }
+  set cells {}
+  set skipped {}
+  set touched [dict create]
+  global_route -start_incremental
+  dict for {end entry} $misses {
+    if {[end_setup_slack $end] < $setup_floor} {
+      lappend skipped $end
+      continue
+    }
+    set iterm [$block findITerm $end]
+    set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $end] getNet]}]
+    dict set touched [$net getName] 1
+    set inst [insert_buffer -buffer_cell $cell -load_pins [end_object $end] \
+      -buffer_name wire_hold_[llength $cells] -net_name wire_hold_[llength $cells]_out]
+    if {[catch {get_full_name $inst} name]} {
+      set name [$inst getName]
+    }
+    lappend cells $name
+    dict set touched [[[$block findInst $name] findITerm Y] getNet] getName] 1
+  }
+  if {[llength $cells]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    dict for {net_name flag} $touched {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  if {[llength $cells]} {
+    set_thread_count $threads
+    detailed_route -output_drc $drc_file -verbose 1
+    pin_threads
+  }
+  set classes [dict create]
+  dict for {end entry} $misses {
+    dict incr classes [lindex $entry 0]
+  }
+  return [format "hold cells on extracted wires: %d ends under %.1f ps at FF or SS (%s), %d cells placed, %d left for their setup%s" \
+    [dict size $misses] $margin [join [lmap {class count} $classes {string cat $class " " $count}] ", "] \
+    [llength $cells] [llength $skipped] [expr {[llength $skipped] ? ": [join $skipped {, }]" : ""}]]
+}

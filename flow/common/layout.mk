@@ -135,11 +135,11 @@ $(TOP_DIR)/global_route/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb \
 	$(call layout_step,flow/forestay_fec/global_route.tcl)
 
 $(TOP_DIR)/cts/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb $(call content,flow/forestay_fec/cts.tcl \
-  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl $(CLOCK_SCRIPTS) $(REPORTS))
+  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl $(CLOCK_SCRIPTS) flow/common/hold.tcl $(REPORTS))
 	$(call layout_step,flow/forestay_fec/cts.tcl)
 
 $(TOP_DIR)/route/forestay_fec.odb: $(TOP_DIR)/cts/forestay_fec.odb $(call content,flow/forestay_fec/route.tcl \
-  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl flow/common/clock.tcl $(REPORTS))
+  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl flow/common/clock.tcl flow/common/hold.tcl $(REPORTS))
 	$(call layout_step,flow/forestay_fec/route.tcl)
 
 TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef \

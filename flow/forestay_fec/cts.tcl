@@ -3,6 +3,7 @@ source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/scan.tcl
 source flow/common/ports.tcl
+source flow/common/hold.tcl
 source flow/forestay_fec/settings.tcl
 source flow/forestay_fec/link_taps.tcl
 
@@ -327,8 +328,16 @@ set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 set setup_cells [expr {[llength [$block getInsts]] - $before}]
 
+# HOLD CELLS
+# Each end under the margin gets one of the kit's hold cells ahead of it,
+# sized until it keeps the margin; the general repair then mends only what
+# still misses, and pads no end that meets the margin.
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+set tree_misses [hold_misses $hold_margin {}]
+set tree_result [place_hold_cells [dict keys $tree_misses] $hold_margin $hold_cells $hold_depth $setup_margin end_hold \
+  {estimate_parasitics -placement}]
+puts "cts: [hold_cell_report {hold cells} $tree_misses $hold_margin $tree_result]"
+repair_timing -hold -hold_margin $hold_repair_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
+source flow/common/hold.tcl
 source flow/forestay_fec/settings.tcl
 source flow/forestay_fec/link_taps.tcl
 
@@ -59,12 +60,26 @@ estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 # Slews are held a margin below their limits, since extraction reads a few
-# long nets slower than the estimate.
+# long nets slower than the estimate. Each end under the hold margin gets a
+# hold cell ahead of it before the setup repair, which mends every hold miss
+# it finds with buffers; a second round mends what the setup repair took
+# under the margin, and the general hold repair then mends only what still
+# misses. At a margin above zero it padded ends that already met it: release
+# 1.0's top carried 3,521 hold buffers, among them chains of two to four at
+# the LLR capture registers that the late change's ECO has to move.
 global_route -start_incremental
 set before [llength [$block getInsts]]
 repair_design -slew_margin $route_slew_margin
+set route_misses [hold_misses $hold_margin {}]
+set route_result [place_hold_cells [dict keys $route_misses] $hold_margin $hold_cells $hold_depth $route_setup_margin \
+  route_hold {estimate_parasitics -global_routing}]
+puts "route: [hold_cell_report {hold cells} $route_misses $hold_margin $route_result]"
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+set second_misses [hold_misses $hold_margin {}]
+set second_result [place_hold_cells [dict keys $second_misses] $hold_margin $hold_cells $hold_depth $route_setup_margin \
+  route_hold {estimate_parasitics -global_routing}]
+puts "route: [hold_cell_report {hold cells after setup repair} $second_misses $hold_margin $second_result]"
+repair_timing -hold -hold_margin $hold_repair_margin
 set repair_cells [expr {[llength [$block getInsts]] - $before}]
 detailed_placement
 global_route -end_incremental
@@ -232,10 +247,16 @@ detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
 # The estimates on global routes read the input ports' hold up to 12 ps
-# better than extraction does, so hold is mended once more on the wires.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+# better than extraction does, so hold is mended once more on the wires: the
+# repair's own hold step only where hold fails, since at 3 ps it put in 807
+# buffers where one end missed, and then a hold cell at each end under
+# wire_hold_margin.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_repair_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -output_drc $stage_dir/drc.rpt]
+set wire_hold_line [wire_hold_cells $wire_hold_margin $wire_hold_setup_floor {} [lindex $hold_cells 0] \
+  $func_sdc $stage_dir/drc.rpt $route_threads]
+puts "route: $wire_hold_line"
 
 # The repair's last routing can leave a few markers at the input banks' pins,
 # which one more pass clears.

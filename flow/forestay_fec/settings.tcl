@@ -117,6 +117,12 @@ set reset_delay_buffer BUFx2_ASAP7_75t_R
 set reset_delay_stages {rst_n 12 ring_rst_n 6}
 set setup_margin 15
 set hold_margin 10
+# Ends under the hold margin get the kit's hold cells, sized up from the
+# smallest, up to hold_depth cells an end; the general repair comes last at
+# hold_repair_margin, and mends only ends that miss.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_depth 2
+set hold_repair_margin -0.1
 
 # ROUTING
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
@@ -131,7 +137,11 @@ set route_slack_allowance 10
 set route_overflow_allowance 10
 set route_threads 8
 set routed_setup_margin 10
-set routed_hold_margin 3
+# After the repair on extracted wires, each end under wire_hold_margin gets a
+# hold cell where its setup keeps wire_hold_setup_floor: the sign-off's
+# extraction read the partition's hold up to 5.9 ps worse than the flow's.
+set wire_hold_margin 6
+set wire_hold_setup_floor 60
 set fill_cells {}
 foreach tag {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

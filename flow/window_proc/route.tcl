@@ -107,73 +107,9 @@ pin_threads
 
 # HOLD ON EXTRACTED WIRES
 # The estimates before routing read a few ends' hold up to 10 ps better than
-# extraction does, most of them scan inputs of the output banks. Each end
-# under wire_hold_margin at either corner on the extracted wires gets the
-# smallest hold cell ahead of it where its setup at SS keeps
-# wire_hold_setup_floor, and the changed nets are routed again.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-read_sdc $func_sdc
-set wire_misses [dict create]
-foreach scene {fast slow} {
-  dict for {end entry} [hold_misses $wire_hold_margin $link_prefixes $scene] {
-    if {![dict exists $wire_misses $end] || [lindex $entry 1] < [lindex [dict get $wire_misses $end] 1]} {
-      dict set wire_misses $end [list [lindex $entry 0] [lindex $entry 1] $scene]
-    }
-  }
-}
-set wire_cells {}
-set wire_skipped {}
-set touched_nets [dict create]
-global_route -start_incremental
-dict for {end entry} $wire_misses {
-  if {[end_setup_slack $end] < $wire_hold_setup_floor} {
-    lappend wire_skipped $end
-    continue
-  }
-  set iterm [$block findITerm $end]
-  set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $end] getNet]}]
-  dict set touched_nets [$net getName] 1
-  set cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [end_object $end] \
-    -buffer_name wire_hold_[llength $wire_cells] -net_name wire_hold_[llength $wire_cells]_out]
-  if {[catch {get_full_name $cell} name]} {
-    set name [$cell getName]
-  }
-  lappend wire_cells $name
-  dict set touched_nets [[[$block findInst $name] findITerm Y] getNet] getName] 1
-}
-if {[llength $wire_cells]} {
-  # Only the new cells may move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $wire_cells [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  dict for {net_name flag} $touched_nets {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-if {[llength $wire_cells]} {
-  set_thread_count $route_threads
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
-  pin_threads
-}
-set wire_classes [dict create]
-dict for {end entry} $wire_misses {
-  dict incr wire_classes [lindex $entry 0]
-}
-set wire_hold_line [format "hold cells on extracted wires: %d ends under %.1f ps at FF or SS (%s), %d cells placed, %d left for their setup%s" \
-  [dict size $wire_misses] $wire_hold_margin [join [lmap {class count} $wire_classes {string cat $class " " $count}] ", "] \
-  [llength $wire_cells] [llength $wire_skipped] [expr {[llength $wire_skipped] ? ": [join $wire_skipped {, }]" : ""}]]
+# extraction does, most of them scan inputs of the output banks.
+set wire_hold_line [wire_hold_cells $wire_hold_margin $wire_hold_setup_floor $link_prefixes [lindex $hold_cells 0] \
+  $func_sdc $stage_dir/drc.rpt $route_threads]
 puts "route: $wire_hold_line"
 
 # FILL
