@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed five times by readers who had no part in it and worked
-concrete cases through it. Each row below is a case that broke the plan as it
+concrete cases through it, and the plan of release 1.1's job once more before
+that job started (sixth review). Each row below is a case that broke the plan as it
 then stood, with the fix that the specification now carries and the test or
 run that covers it. Where a covering run has not yet passed, the README's
 status table says so.
@@ -382,3 +383,82 @@ builds (r22).
      - Reworded.
      - This specification.
 
+
+Sixth review: hold recovery in the partition (release 1.1)
+----------------------------------------------------------
+
+The plan of this job, the recovery of the partition's hold cells and of the
+margins that clock insertion delay takes, was reviewed before it started. The
+review found five faults in its first draft. The rows give the fix that the
+job's plan carried and what was built; runs r24 and r25
+(``runs/r24_hold_cells.rst``, ``runs/r25_release11_signoff.rst``) hold the
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - Levers judged one at a time leave the count as it is: a slower
+       sending flop gives about 9 ps at FF and the bank allowance about
+       10 ps, against 25 to 45 ps needed at each link input, and removing
+       every link input's cell would still leave about 2,000 cells at the
+       other ends.
+     - serious
+     - The levers are judged together by each end's remaining need, and the
+       count is aimed at the repair of the other ends. Built: one sized hold
+       cell for each end at every stage, with the link output registers on
+       RVT flops; the link inputs keep one cell each (1,558), and the other
+       ends take 229 cells and buffers where they took 2,542; the top's hold
+       repair works the same way (991 cells and buffers where it had 3,521).
+     - Run r24's per-stage table; ``make hold-count``.
+   * - R14
+     - Matching estimates between stages was the wrong cause for the global
+       route's cells: the tree stage's 1,173 buffers add over 11 ns where
+       about 2 ns is owed, and global routing adds 1,431 cells for -69.8 ps
+       of total slack because its margin exceeds the tree stage's.
+     - serious
+     - One sized hold cell for each remaining end before the general repair,
+       which runs last with a margin just under zero; no stage repairs what
+       an earlier one left inside its margin; margins from each stage's
+       difference to extracted slack (3 ps at the tree stage, 2 ps on global
+       routes with the clock nets on their placement estimate, 6 ps on
+       extracted wires, where the sign-off's extraction read hold up to
+       5.9 ps worse than the layout flow's).
+     - Run r24's per-stage table and estimate table; ``make hold-count``.
+   * - R15
+     - A direction bound between link banks fails register by register:
+       registers within one bank spread by up to 14 ps at FF, so the latest
+       receiver comes about 6.5 ps after its neighbour's earliest sender.
+     - serious
+     - Any new rule bounds the latest receiver less the earliest sender of
+       every facing register pair, at both corners on all five boundaries,
+       and flat timing checks each pair. Not taken up: the count was met
+       without new port budgets, and the link budgets and their bank rule
+       stay as in release 1.0.
+     - Flat timing's bank rows, as in release 1.0.
+   * - R16
+     - The late change's ECO has no headroom for a new base: it stood at 790
+       of 800, and one base rebuilt only on new partition views counted 808.
+     - serious
+     - The ECO is run on every candidate base, and a base is kept only at
+       about 780 instances or fewer.
+     - ``make eco-count`` on each candidate base (runs r24 and r25: 857,
+       828, 800 and 972 instances on the bases not kept, 763 on the kept
+       one).
+   * - R17
+     - A slower flop at the top's LLR capture registers does not help their
+       paths: the inputs are launched outside the engine, and up to 12 ps
+       more setup at SS would take the revision's worst LLR input from
+       +3.5 to about -9 ps.
+     - moderate
+     - Dropped. Where the capture registers are clocked against the budgets'
+       reference is to be derived for both revisions instead; that
+       derivation is not made in this job, and the capture registers keep
+       release 1.0's tree.
+     - Port slack of both revisions at SS and FF (runs r24 and r25).

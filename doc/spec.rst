@@ -562,9 +562,16 @@ as 15 ps. The receiving registers then still need 25 to 45 ps of hold delay
 each at FF, which the hold repair builds from two to four buffers. Each link
 input instead gets one of the kit's hold cells (HB1 to HB4, 17 to 41 ps at
 FF) ahead of its register, sized up from the smallest until its end keeps
-10 ps of hold at FF, and the repair mends what is left. Hold cells behind
-the link outputs' drivers were tried as well; they crowded the pin edges and
-overflowed global routing. The sequencer,
+10 ps of hold at FF. Every other end that misses a stage's hold margin gets
+one hold cell as well, sized the same way: 3 ps at the tree stage on the
+placement estimate, 2 ps on global routes, with the clock nets priced by
+their placement estimate, and 6 ps on extracted wires after detailed routing.
+The general repair comes last at each stage with a margin just under zero, so
+that it mends only what still fails and pads nothing that meets. The link
+output registers use the RVT scan flop, whose later output at FF keeps their
+ports' hold without cells. The top places its hold cells in the same way.
+Hold cells behind the link outputs' drivers were tried as well; they crowded
+the pin edges and overflowed global routing. The sequencer,
 reset and ring ports meet the top's own registers, which the top clocks
 within 12 ps of the partitions' mean, and keep 10 ps at an input and 20 ps at
 an output.

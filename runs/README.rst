@@ -428,5 +428,75 @@ this table give the paths, causes and fixes.
      - n/a
      - every flat figure passes for the base and the revision
      - ``r23_release_signoff.rst``
+   * - r24
+     - window_proc
+     - development builds from r23's placement, route (stage's extraction)
+     - +23.3
+     - 0
+     - +6.0
+     - 0
+     - 0 violations
+     - 1,787 hold cells and buffers (4,100 in r23), build j; cells by each end's need
+     - ``r24_hold_cells.rst``
+   * - r24
+     - window_proc
+     - sign-off of the candidate ``a589102`` (stopped after its timing checks)
+     - n/a
+     - n/a
+     - -2.2
+     - n/a
+     - not run
+     - slack FAIL: two scan ends at FF; the margin on extracted wires went from 2 to 6 ps
+     - ``r24_hold_cells.rst``
+   * - r24
+     - forestay_fec_north
+     - ECO to its global-route gate on three candidate bases, five runs
+     - +63.8 (global routes)
+     - 0
+     - +7.0
+     - 0
+     - not run
+     - 857, 828, 800, 972 and 763 ECO instances; the base of ``f12c0c3`` kept
+     - ``r24_hold_cells.rst``
+   * - r25
+     - window_proc
+     - whole sign-off from a clean checkout of ``f12c0c3``
+     - +37.8
+     - 0
+     - +2.9
+     - n/a
+     - drc pass
+     - SIGNOFF PASS; 1,787 hold cells and buffers; 163.30 mW
+     - ``r25_release11_signoff.rst``
+   * - r25
+     - forestay_fec
+     - whole sign-off from a clean checkout of ``f12c0c3``
+     - +163.0
+     - 0
+     - +5.1
+     - n/a
+     - drc pass
+     - SIGNOFF PASS; 991 hold cells and buffers; 713.98 mW
+     - ``r25_release11_signoff.rst``
+   * - r25
+     - forestay_fec_north
+     - late change ECO, whole sign-off
+     - +63.0
+     - 0
+     - +5.9
+     - 0
+     - drc pass
+     - SIGNOFF PASS at the revision's budgets; 763 ECO instances of 800
+     - ``r25_release11_signoff.rst``
+   * - r25
+     - both revisions, flat
+     - own checks
+     - +23.5
+     - 0
+     - +6.0
+     - n/a
+     - n/a
+     - every flat figure passes; output bank -9.7 / +7.1 ps; skew 58.5 / 30.0 ps
+     - ``r25_release11_signoff.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.

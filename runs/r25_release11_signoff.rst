@@ -1,0 +1,89 @@
+r25: one make signoff of the release 1.1 candidate
+==================================================
+
+One ``make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` from a clean clone
+of commit ``f12c0c3``, with an empty home folder, started at 01:30 and
+ended at 04:18 with ``signoff: every part ran and passed``. It rebuilt both levels and the late change's revision to GDS, ran
+the whole sign-off of the three configurations and then the own checks. The
+partition's and the top's routed DEFs equal those of the development
+candidate built from another clean clone of the same commit (run r24), and
+the ECO changed the same 763 instances.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r23)
+     - candidate (r25)
+   * - ``window_proc`` verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks
+   * - ``forestay_fec`` verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - ``forestay_fec_north`` verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - partition hold cells and buffers (``make hold-count``)
+     - 4,100
+     - 1,787 (1,558 at the link inputs)
+   * - top hold cells and buffers (same count)
+     - 3,521
+     - 991
+   * - partition setup at SS / hold at FF
+     - +77.8 / +8.4 ps
+     - +37.8 / +2.9 ps
+   * - top setup at SS / hold at FF
+     - +56.6 / +8.9 ps
+     - +163.0 / +5.1 ps
+   * - revision setup at SS / hold at FF, its own budgets
+     - +3.5 / +9.3 ps
+     - +63.0 / +5.9 ps
+   * - late change's ECO
+     - 790 instances of 800
+     - 763 of 800 (238 added, 216 resized, 507 moved)
+   * - partition clock latency at SS / skew
+     - 344.7 / 47.8 ps
+     - 343.7 / 49.4 ps
+   * - top clock latency at SS / skew
+     - 616.4 / 39.1 ps
+     - 635.4 / 30.6 ps
+   * - partition power / clock power (workload, TT)
+     - 163.65 / 13.63 mW
+     - 163.30 / 13.61 mW
+   * - top power / clock power (four partitions included)
+     - 715.52 / 3.43 mW
+     - 713.98 / 3.40 mW
+   * - static IR drop, partition / top
+     - 0.73% / 1.47%
+     - 0.71% / 1.47%
+   * - placed cells, partition / top
+     - 78,116 / 24,624
+     - 75,782 / 23,007
+
+The clock figures are the sign-off's: the mean clock arrival at the
+registers at SS (``clock_latency_ns``) and its ``clock_skew_ns``. The clock
+trees of both levels are built as in release 1.0; the top's latency rose by
+19 ps on its rebuilt placement, and its skew fell by 8.5 ps.
+
+The own checks of the run all passed: flat timing of both revisions (+23.5 ps
+setup at SS and +6.0 ps hold at FF between registers, FF hold across every
+boundary +3.6 ps or more, skew 58.5 / 30.0 ps, the output stage's link bank
+-9.7 ps at SS against 10 ps), utilization, SLVT share (4.6% and 1.3%), the
+floorplan and feed point checks, the four-state and scan checks on the routed
+netlists, the ECO count (763) and the hold count (1,787), each with its
+failing input.
+
+Against r23, hold across the boundaries from the top into the partitions fell
+from +17.1 ps to +3.6 ps, and the partition's hold at sign-off from +8.4 to
++2.9 ps: the padding that the repairs gave those ends is gone, and what is left
+rests on the margins of r24. The LLR ports now agree between the layout flow
+and the sign-off: the ECO's report on extracted wires reads the LLR inputs at
++78.0 ps and ``dec_ready`` at +63.5 ps at SS, the sign-off +79.5 and +63.0 ps.
+The run wrote its figures into ``runs/signoff.csv`` (``--record``), which is
+committed from its clone.
+
+The release bars and ``make handoff`` were not run on this commit.
