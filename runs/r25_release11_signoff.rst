@@ -9,6 +9,10 @@ partition's and the top's routed DEFs equal those of the development
 candidate built from another clean clone of the same commit (run r24), and
 the ECO changed the same 763 instances.
 
+.. image:: images/window_proc_r25_routed.png
+   :width: 300
+   :alt: the routed partition of r25, drawn from its final DEF by the picture script, with the wiring over the cells
+
 Results
 -------
 
