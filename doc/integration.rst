@@ -112,7 +112,7 @@ instances (32 added, 497 resized and 739 moved), and the revision signs off at
 its own budgets with +3.5 ps of setup at SS on the LLR inputs; its list goes
 with the hand-off. That margin was thin because the base's hold buffers at the
 LLR capture registers lay on those paths, and the ECO may not take them out.
-On the release 1.1 candidate's base (commit ``f12c0c3``, run r25), whose hold
+On release 1.1's base (commit ``f12c0c3``, run r25), whose hold
 repair no longer pads those ends, the ECO changes 763 instances (238 added,
 216 resized, 507 moved) and the revision signs off with +63.0 ps of setup at
 SS on ``dec_ready`` and +79.5 ps on the LLR inputs.

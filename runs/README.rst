@@ -466,7 +466,7 @@ this table give the paths, causes and fixes.
      - +2.9
      - n/a
      - drc pass
-     - SIGNOFF PASS; 1,787 hold cells and buffers; 163.30 mW
+     - SIGNOFF PASS, release bars PASS (release 1.1); 1,787 hold cells and buffers; 163.30 mW
      - ``r25_release11_signoff.rst``
    * - r25
      - forestay_fec
@@ -476,7 +476,7 @@ this table give the paths, causes and fixes.
      - +5.1
      - n/a
      - drc pass
-     - SIGNOFF PASS; 991 hold cells and buffers; 713.98 mW
+     - SIGNOFF PASS, release bars PASS (release 1.1); 991 hold cells and buffers; 713.98 mW
      - ``r25_release11_signoff.rst``
    * - r25
      - forestay_fec_north
@@ -486,7 +486,7 @@ this table give the paths, causes and fixes.
      - +5.9
      - 0
      - drc pass
-     - SIGNOFF PASS at the revision's budgets; 763 ECO instances of 800
+     - SIGNOFF PASS at the revision's budgets, release bars PASS (release 1.1); 763 ECO instances of 800
      - ``r25_release11_signoff.rst``
    * - r25
      - both revisions, flat

@@ -90,4 +90,54 @@ and the sign-off: the ECO's report on extracted wires reads the LLR inputs at
 The run wrote its figures into ``runs/signoff.csv`` (``--record``), which is
 committed from its clone.
 
-The release bars and ``make handoff`` were not run on this commit.
+Release bars and hand-off
+-------------------------
+
+In the same clone, after the run, the release bars (``signoff run
+signoff/NAME.toml --release``, each configuration with its own ``--out``)
+ran for the partition and the top side by side on 5 jobs each from 05:10
+(``window_proc`` ended at 05:56, ``forestay_fec`` at 06:32), and for the
+revision on 8 jobs from 05:59 to 06:52. A first start of the revision beside
+the other two, at 05:10, was ended by the machine's out-of-memory killer
+after its equivalence check; it ran again alone as above. All three pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS window_proc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS forestay_fec: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS forestay_fec_north: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Their longest checks were drc (1,908, 4,916 and 3,156 s), ir (1,312,
+2,689 and 2,796 s), mutants (2,096, 2,272 and 1,274 s) and lvs at the top
+(1,790 and 1,813 s). The record check compared 16, 17 and 17 figures with
+``runs/signoff.csv`` as r25 wrote it, and all passed. The mutant draw gave
+the partition 100% of 30 and 90% of 20 control mutants, the top and the
+revision 93.3% and 70%, as in release 1.0.
+
+``make handoff`` then ran in the clone from 06:43 to 06:44 and wrote every
+view of the three levels: 17 files each for the partition and the top, 18
+for the revision with its instance list, each folder with its manifest. Its
+timing reports, on the layout flow's extraction, read:
+
+.. code-block:: text
+
+   window_proc         func setup at SS  +23.3 ps   hold at FF  +6.0 ps   shift setup +827.6 ps
+   forestay_fec        func setup at SS +161.0 ps   hold at FF  +7.2 ps   shift setup +822.8 ps
+   forestay_fec_north  func setup at SS  +60.9 ps   hold at FF  +8.1 ps   shift setup +822.8 ps
+
+Extraction read once or per corner
+----------------------------------
+
+The sign-off command's notes on layout flows warn that a report which reads
+one SPEF for several corners can leave hold at the fast corner off by a few
+ps. A probe (``tools/probes/extraction_corners.tcl``) opened r25's routed
+partition in a session with the slow and the fast corner loaded, as the route
+stage does, and read hold at FF three ways: on the stage's own extraction in
+the session, on that extraction written out and read back once for each corner
+(``read_spef -corner``), and read back once for both. All three gave the same
+figures: hold +6.04 ps at FF and +6.06 ps at SS, setup +23.30 ps at SS, with
+the same five worst ends, as the route stage's own report reads them (23.3,
+6.1 and 6.0 ps). The 3.1 ps between the route stage's +6.0 ps and the sign-
+off's +2.9 ps at FF is therefore not the corner annotation; it is the
+difference between the two extractions that r24 measured, which the margin of
+6 ps on extracted wires covers.
