@@ -98,8 +98,8 @@ signoff/NAME.toml --release``, each configuration with its own ``--out``)
 ran for the partition and the top side by side on 5 jobs each from 05:10
 (``window_proc`` ended at 05:56, ``forestay_fec`` at 06:32), and for the
 revision on 8 jobs from 05:59 to 06:52. A first start of the revision beside
-the other two, at 05:10, was ended by the machine's out-of-memory killer
-after its equivalence check; it ran again alone as above. All three pass:
+the other two and a 4-thread layout probe, at 05:10, was ended by the
+machine's out-of-memory killer after its equivalence check; it ran again alone as above. All three pass:
 
 .. code-block:: text
 
