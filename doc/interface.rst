@@ -227,7 +227,8 @@ reset restarts the byte count, also in the middle of a frame.
      - all
      - read
      - [0] core in reset, [1] apply pending, [2] flush active (top),
-       [3] ``last_error`` (top)
+       [3] ``last_error`` (top), [4] ``unsat_seen`` (top, metal revision
+       ``forestay_fec_a1`` only; 0 in the base layouts)
      - 
    * - 5
      - ``APPLIED_BLOCK``
@@ -270,6 +271,20 @@ from a ring reset until the defaults are acknowledged. The status registers
 are refreshed about every three ring cycles, and during a core reset
 ``STATUS[3:2]``, ``APPLIED_BLOCK``, ``BLOCK_COUNT`` and ``UNSAT_LAST`` read 0
 from about three ring cycles after it starts.
+
+``STATUS[4]`` (``unsat_seen``) is a sticky flag for the framer's firmware,
+which polls ``STATUS`` alone. It exists in the first metal revision,
+``forestay_fec_a1``, and reads 0 in the base configurations
+(``forestay_fec`` and ``forestay_fec_north``), as every bit beyond a
+register's width does. In the revision it reads 1 once a real block has left
+processor 3 with at least one unsatisfied check since the last core reset,
+that is, once an update of ``UNSAT_LAST`` with a non-zero count has happened;
+later clean blocks leave it set, and only a core reset clears it. The flag is
+kept in the core on ``clk`` and comes through the status handshake as
+``STATUS[3]`` does: it is at most about eight ring cycles old, it reads 0
+during a core reset from about three ring cycles after the reset starts, and a
+ring reset clears only the ring side's copy, which reads the core's flag again
+once the status is refreshed.
 
 The values of an apply take effect with the second step start after the core
 captured it, and a later capture restarts that count. The first step after a

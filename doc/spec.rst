@@ -403,6 +403,16 @@ the synchronized request differs from its acknowledge, then sets the
 acknowledge equal to it. The status in the ring registers is therefore at most
 a few ring cycles old.
 
+The first metal revision, ``forestay_fec_a1``, adds one status bit,
+``STATUS[4]`` (``unsat_seen``). The core sets it on ``clk`` in the step
+sequencer once the status copy of ``UNSAT_LAST`` is non-zero, that is, once a
+real block has left processor 3 with at least one unsatisfied check, and only
+a core reset clears it. It rides as the top bit of the held status (45 bits in
+the revision, 44 in the base), so it is as old and is cleared on the ring side
+as ``STATUS[3]`` is. The base configurations keep the 44-bit handshake, and
+there ``STATUS[4]`` reads 0. The RTL selects the revision's function with the
+define ``FEC_UNSAT_SEEN``.
+
 Because both handshakes compare levels rather than detect edges, a reset of
 either side alone leaves no request unanswered. A reset clears that side's
 levels, the other side sees a difference or none, and every difference is

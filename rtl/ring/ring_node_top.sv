@@ -1,5 +1,7 @@
 // Top configuration ring node in the step sequencer, with the input and status registers.
-module ring_node_top (
+module ring_node_top #(
+  parameter bit UNSAT_SEEN = 1'b0   // STATUS[4] carries status_unsat_seen
+) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic [7:0]  ring_in_data,
@@ -16,7 +18,8 @@ module ring_node_top (
   input  logic        status_last_error,
   input  logic [15:0] status_applied_block,
   input  logic [15:0] status_block_count,
-  input  logic [9:0]  status_unsat_last
+  input  logic [9:0]  status_unsat_last,
+  input  logic        status_unsat_seen      // read only with UNSAT_SEEN
 );
 
   import ring_pkg::*;
@@ -49,6 +52,7 @@ module ring_node_top (
   logic [15:0] applied_block;
   logic [15:0] block_count;
   logic [9:0]  unsat_last;
+  logic        unsat_seen;
 
   // BYTE PATH
   ring_frame #(
@@ -99,7 +103,7 @@ module ring_node_top (
     case (reg_index)
       REG_SCALE:         read_value = {12'd0, scale};
       REG_START:         read_value = {15'd0, start};
-      REG_STATUS:        read_value = {12'd0, last_error, flush_active, apply_pending, core_in_reset};
+      REG_STATUS:        read_value = {11'd0, unsat_seen, last_error, flush_active, apply_pending, core_in_reset};
       REG_APPLIED_BLOCK: read_value = applied_block;
       REG_BLOCK_COUNT:   read_value = block_count;
       REG_UNSAT_LAST:    read_value = {6'd0, unsat_last};
@@ -126,16 +130,37 @@ module ring_node_top (
   );
 
   // STATUS HANDSHAKE
+  // With UNSAT_SEEN the flag rides as the held status's top bit; without it
+  // the handshake is 44 bits wide and STATUS[4] reads 0.
+  localparam int STATUS_WIDTH = UNSAT_SEEN ? 45 : 44;
+
+  logic [STATUS_WIDTH-1:0] core_status;
+  logic [STATUS_WIDTH-1:0] ring_status;
+
+  if (UNSAT_SEEN) begin : g_unsat_seen
+    assign core_status = {status_unsat_seen, status_flush_active, status_last_error, status_applied_block,
+                          status_block_count, status_unsat_last};
+    assign unsat_seen = ring_status[44];
+  end else begin : g_no_unsat_seen
+    assign core_status = {status_flush_active, status_last_error, status_applied_block, status_block_count,
+                          status_unsat_last};
+    assign unsat_seen = 1'b0;
+    logic unused_unsat_seen;
+    assign unused_unsat_seen = status_unsat_seen;
+  end
+
+  assign {flush_active, last_error, applied_block, block_count, unsat_last} = ring_status[43:0];
+
   status_link #(
-    .WIDTH (44)
+    .WIDTH (STATUS_WIDTH)
   ) u_status (
     .clk           (clk),
     .rst_n         (rst_n),
-    .core_status   ({status_flush_active, status_last_error, status_applied_block, status_block_count, status_unsat_last}),
+    .core_status   (core_status),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .core_in_reset (core_in_reset),
-    .ring_status   ({flush_active, last_error, applied_block, block_count, unsat_last})
+    .ring_status   (ring_status)
   );
 
 endmodule

@@ -1,4 +1,8 @@
 // Top level of the Forestay-FEC window decoder engine.
+//
+// FEC_UNSAT_SEEN selects the metal revision's function: STATUS[4] reads the
+// sticky unsat_seen flag of the core. Without it STATUS[4] reads 0, as in the
+// base layout.
 module forestay_fec (
   input  logic         clk,
   input  logic         rst_n,
@@ -80,7 +84,15 @@ module forestay_fec (
   assign unused_top = ^{scan_in[18:16], rd_data[0]};
 
   // STEP SEQUENCER
-  step_seq u_seq (
+`ifdef FEC_UNSAT_SEEN
+  localparam bit UNSAT_SEEN = 1'b1;
+`else
+  localparam bit UNSAT_SEEN = 1'b0;
+`endif
+
+  step_seq #(
+    .UNSAT_SEEN (UNSAT_SEEN)
+  ) u_seq (
     .clk              (clk),
     .rst_n            (rst_n),
     .ring_clk         (ring_clk),

@@ -1,7 +1,9 @@
 // Step sequencer: resets, top ring node, step starts, fill, flush and block tracking.
 module step_seq
   import slot_table_pkg::*;
-(
+#(
+  parameter bit UNSAT_SEEN = 1'b0   // STATUS[4] carries the sticky unsat_seen flag
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_clk,
@@ -99,6 +101,25 @@ module step_seq
     unsat_last_pipe[1] <= unsat_last_pipe[0];
   end
 
+  // UNSATISFIED BLOCK SEEN
+  // Sticky from the first UNSAT_LAST update with a non-zero count until the
+  // next core reset. UNSAT_LAST is 0 from reset and changes only at an update,
+  // so the flag follows its status copy. It runs on clk itself, as the status
+  // handshake's core side does.
+  logic unsat_seen;
+
+  if (UNSAT_SEEN) begin : g_unsat_seen
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        unsat_seen <= 1'b0;
+      end else if (unsat_last_pipe[1] != 10'd0) begin
+        unsat_seen <= 1'b1;
+      end
+    end
+  end else begin : g_no_unsat_seen
+    assign unsat_seen = 1'b0;
+  end
+
   // RING TOP NODE
   logic [3:0]  scale_pending;
   logic        start_pending;
@@ -107,7 +128,9 @@ module step_seq
   logic        flush_active;
   logic [15:0] applied_block;
 
-  ring_node_top u_ring (
+  ring_node_top #(
+    .UNSAT_SEEN (UNSAT_SEEN)
+  ) u_ring (
     .ring_clk             (ring_clk),
     .ring_rst_n           (ring_rst_q),
     .ring_in_data         (ring_delay_data[2]),
@@ -124,7 +147,8 @@ module step_seq
     .status_last_error    (last_error_pipe[1]),
     .status_applied_block (applied_block),
     .status_block_count   (block_count_pipe[1]),
-    .status_unsat_last    (unsat_last_pipe[1])
+    .status_unsat_last    (unsat_last_pipe[1]),
+    .status_unsat_seen    (unsat_seen)
   );
 
   // HOLD AND TABLE TIME
