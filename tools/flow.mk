@@ -81,6 +81,26 @@ counts-$(1): $(BUILD)/$(1)/synth/summary.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
+# METAL REVISION
+# The first metal revision's RTL is the top's with FEC_UNSAT_SEEN defined. Its
+# netlist is the reference of the revision's equivalence check and the source of
+# its patch, and is built against the same partition view as the top.
+A1_SYNTH := $(BUILD)/forestay_fec_a1/synth
+$(A1_SYNTH)/forestay_fec.v: $(call content,$(RTL_forestay_fec) $(wildcard flow/constraints/forestay_fec.*.sdc) tools/synth.tcl \
+  tools/flow.mk $(SYNTH_LIBS) $(foreach macro,$(MACROS_forestay_fec),$(KIT_LIB)/$(macro).lib)) $(VIEWS_forestay_fec)
+	rm -rf $(A1_SYNTH)
+	mkdir -p $(A1_SYNTH)
+	$(GATESYN) --run-record $(A1_SYNTH)/run.json tools/synth.tcl \
+	  -top forestay_fec -out $(A1_SYNTH) -sdc flow/constraints/forestay_fec.func.sdc \
+	  -libs '$(SYNTH_LIBS)' -macros '$(call macro_libs,forestay_fec)' -rtl '$(RTL_forestay_fec)' \
+	  -blackbox '$(BLACKBOX_forestay_fec)' -dont_use '$(SYNTH_DONT_USE)' -threads $(THREADS) \
+	  -figures '$(SYNTH_FIGURES)' -allow '$(SYNTH_ALLOW)' -defines FEC_UNSAT_SEEN > $(A1_SYNTH)/synth.log 2>&1 \
+	  || { tail -40 $(A1_SYNTH)/synth.log; false; }
+	grep -h 'FLOW-040\|PROOF-001' $(A1_SYNTH)/synth.log
+
+synth-forestay_fec_a1: $(A1_SYNTH)/forestay_fec.v
+.PHONY: synth-forestay_fec_a1
+
 # EQUIVALENCE
 empty :=
 yaml_list = $(subst $(empty) ,$(comma) ,$(strip $(foreach item,$(1),'$(item)')))

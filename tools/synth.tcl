@@ -1,4 +1,4 @@
-array set opt {-blackbox {} -dont_use {} -allow {} -threads 4 -figures {}}
+array set opt {-blackbox {} -dont_use {} -allow {} -threads 4 -figures {} -defines {}}
 array set opt $argv
 set top $opt(-top)
 set out $opt(-out)
@@ -15,6 +15,7 @@ if {[llength $opt(-allow)]} { unset_dont_use $opt(-allow) }
 # SOURCES
 set rtl_options [list -top $top -ignore_assertions]
 foreach module $opt(-blackbox) { lappend rtl_options -blackbox $module }
+foreach define $opt(-defines) { lappend rtl_options -define $define }
 read_rtl {*}$rtl_options {*}$opt(-rtl)
 
 # REGISTERS
