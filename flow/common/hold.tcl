@@ -63,6 +63,31 @@ proc end_hold_slack {name} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Spare flops are dont_touch, and their scan inputs take hold cells like any
+# other end: the flop is released for the one connection and held again.
+proc reconnect_held {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+proc insert_hold_cell {end cell name} {
+  set iterm [[ord::get_db_block] findITerm $end]
+  set inst [expr {$iterm ne "NULL" ? [$iterm getInst] : ""}]
+  if {$inst ne ""} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+  }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [end_object $end] -buffer_name $name -net_name ${name}_out]
+  if {$inst ne ""} {
+    $inst setDoNotTouch $kept
+  }
+  return $buffer
+}
+
 # Takes a hold cell out and joins its loads to its input again.
 proc remove_hold_cell {name} {
   set block [ord::get_db_block]
@@ -71,8 +96,7 @@ proc remove_hold_cell {name} {
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
+      reconnect_held $iterm $input
     }
   }
   foreach bterm [$output getBTerms] {
@@ -141,8 +165,7 @@ proc place_hold_cells {ends aim cells depth setup_floor prefix estimate} {
       if {[llength $chain] >= $depth} {
         continue
       }
-      set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [end_object $end] \
-        -buffer_name ${prefix}_$hold_cell_count -net_name ${prefix}_${hold_cell_count}_out]
+      set cell [insert_hold_cell $end [lindex $cells 0] ${prefix}_$hold_cell_count]
       if {[catch {get_full_name $cell} name]} {
         set name [$cell getName]
       }
@@ -292,8 +315,7 @@ proc wire_hold_cells {margin setup_floor link_prefixes cell sdc drc_file threads
     set iterm [$block findITerm $end]
     set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $end] getNet]}]
     dict set touched [$net getName] 1
-    set inst [insert_buffer -buffer_cell $cell -load_pins [end_object $end] \
-      -buffer_name wire_hold_[llength $cells] -net_name wire_hold_[llength $cells]_out]
+    set inst [insert_hold_cell $end $cell wire_hold_[llength $cells]]
     if {[catch {get_full_name $inst} name]} {
       set name [$inst getName]
     }

@@ -26,11 +26,11 @@ $(PARTITION_DIR)/floorplan/window_proc.odb: $(PARTITION_DIR)/synth/window_proc.v
 	$(call layout_step,flow/window_proc/floorplan.tcl)
 
 $(PARTITION_DIR)/global_place/window_proc.odb: $(PARTITION_DIR)/floorplan/window_proc.odb \
-  $(call content,flow/window_proc/global_place.tcl)
+  $(call content,flow/window_proc/global_place.tcl flow/common/spares.tcl)
 	$(call layout_step,flow/window_proc/global_place.tcl)
 
 $(PARTITION_DIR)/place/window_proc.odb: $(PARTITION_DIR)/global_place/window_proc.odb \
-  $(call content,flow/window_proc/place.tcl flow/window_proc/paths.tcl $(REPORTS))
+  $(call content,flow/window_proc/place.tcl flow/window_proc/paths.tcl flow/common/spares.tcl $(REPORTS))
 	$(call layout_step,flow/window_proc/place.tcl)
 
 $(PARTITION_DIR)/global_route/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb \
@@ -40,7 +40,7 @@ $(PARTITION_DIR)/global_route/window_proc.odb: $(PARTITION_DIR)/place/window_pro
 $(PARTITION_DIR)/abstract/window_proc.lef: $(PARTITION_DIR)/place/window_proc.odb $(call content,flow/window_proc/abstract.tcl)
 	$(call layout_step,flow/window_proc/abstract.tcl)
 
-CLOCK_SCRIPTS := flow/common/clock.tcl flow/common/scan.tcl flow/common/ports.tcl
+CLOCK_SCRIPTS := flow/common/clock.tcl flow/common/scan.tcl flow/common/ports.tcl flow/common/spares.tcl
 $(PARTITION_DIR)/cts/window_proc.odb: $(PARTITION_DIR)/place/window_proc.odb $(call content,flow/window_proc/cts.tcl \
   flow/window_proc/settings.tcl $(CLOCK_SCRIPTS) flow/common/hold.tcl flow/window_proc/paths.tcl $(REPORTS))
 	$(call layout_step,flow/window_proc/cts.tcl)
@@ -123,11 +123,11 @@ $(TOP_DIR)/floorplan/forestay_fec.odb: $(TOP_DIR)/synth/forestay_fec.v $(PARTITI
 	$(call layout_step,flow/forestay_fec/floorplan.tcl)
 
 $(TOP_DIR)/global_place/forestay_fec.odb: $(TOP_DIR)/floorplan/forestay_fec.odb \
-  $(call content,flow/forestay_fec/global_place.tcl)
+  $(call content,flow/forestay_fec/global_place.tcl flow/common/spares.tcl)
 	$(call layout_step,flow/forestay_fec/global_place.tcl)
 
 $(TOP_DIR)/place/forestay_fec.odb: $(TOP_DIR)/global_place/forestay_fec.odb \
-  $(call content,flow/forestay_fec/place.tcl $(REPORTS))
+  $(call content,flow/forestay_fec/place.tcl flow/common/spares.tcl $(REPORTS))
 	$(call layout_step,flow/forestay_fec/place.tcl)
 
 $(TOP_DIR)/global_route/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb \

@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/ports.tcl
 source flow/common/hold.tcl
 source flow/forestay_fec/settings.tcl
@@ -18,6 +19,7 @@ pin_threads
 open_stage_corners $layout_dir/place/$design.odb [concat $macro_masters [list [view_of SS]]] \
   [concat $macro_masters [list [view_of FF]]] $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+hold_spares 0
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -305,6 +307,7 @@ dict for {tap_name entry} $link_taps {
 # The balance and the link trims moved the trees that the chains hang on, so
 # each chain is chosen again with the others held.
 refine_macro_clocks $macro_clock_lag $macro_lag_ceiling $macro_tap_longest $macro_tap_buffer $macro_tap_levels
+hold_spares 1
 
 # PORT BUFFERS
 buffer_logic_inputs $port_buffer {clk ring_clk}

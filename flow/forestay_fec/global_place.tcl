@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/forestay_fec/settings.tcl
 
 set layout_dir build/$design
@@ -19,6 +20,13 @@ global_placement -timing_driven -density $place_density
 # SCAN STITCH
 stitch_scan_chains $scan_chains $sync_first_stage $scan_column $scan_out_buffer
 buffer_tree $scan_enable $scan_enable_fanout $scan_enable_buffer
+
+# SPARE CELLS
+# The spare flops run on clk itself, which the top's register tree serves, and
+# near the ring node on ring_clk.
+insert_spare_groups $spare_reach $spare_sample_step $spare_clearance $spare_cells $spare_counts clk ring_clk $spare_extra_flops
+join_spare_flops
+hold_spares 1
 global_connect
 
 write_db $stage_dir/$design.odb

@@ -62,6 +62,23 @@ set memory_pair_spacing 0.072
 set memory_strap_pitch 1.35
 set memory_pairs 3
 
+# SPARE CELLS
+# Groups reach 42 um in x plus y from their centre, which leaves 8 um of the
+# 50 um bound for legalization and for a group's own spread.
+set spare_reach 42
+set spare_sample_step 5
+set spare_clearance 6
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L dff SDFHx1_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+}
+# The top's groups hold two more NAND2 and NOR2 each, since a change of the
+# sequencer's status logic maps mostly onto those.
+set spare_counts {nand2 4 nor2 4 inv 2 buf 1 aoi22 1 oai22 1 xor2 1}
+# The three groups nearest the ring node's registers each hold a flop on ring_clk.
+set spare_extra_flops {ring_clk ring_clk ring_clk}
+
 # SCAN
 set scan_enable scan_en
 set scan_chains {{16 clk} {17 clk} {18 ring_clk}}

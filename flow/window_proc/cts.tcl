@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/ports.tcl
 source flow/common/hold.tcl
 source flow/window_proc/settings.tcl
@@ -16,6 +17,7 @@ pin_threads
 
 open_stage_corners $layout_dir/place/$design.odb $macro_masters $macro_masters $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+hold_spares 0
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
@@ -326,6 +328,7 @@ foreach scene {slow fast} {
 # SCAN ORDER
 set reordered [order_chains_by_leaf $scan_chains $sync_first_stage]
 puts "cts: $reordered scan flops took a new place in their chains"
+hold_spares 1
 
 # PORT BUFFERS
 buffer_logic_inputs $port_buffer {clk ring_clk}

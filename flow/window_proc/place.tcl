@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 source flow/window_proc/settings.tcl
 
 set layout_dir build/$design
@@ -17,6 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_spares
 global_connect
 check_placement
 

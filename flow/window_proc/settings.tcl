@@ -50,6 +50,21 @@ set strap_pitch 5.4
 set bank_strap_pitch 2.7
 set bank_strap_offset 1.32
 
+# SPARE CELLS
+# Groups reach 42 um in x plus y from their centre, which leaves 8 um of the
+# 50 um bound for legalization and for a group's own spread.
+set spare_reach 42
+set spare_sample_step 5
+set spare_clearance 6
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L oai22 OAI22x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L dff SDFHx1_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+}
+set spare_counts {nand2 2 nor2 2 inv 2 buf 1 aoi22 1 oai22 1 xor2 1}
+# The group nearest the ring node also holds a flop on clk and one on ring_clk.
+set spare_extra_flops {{clk ring_clk}}
+
 # SCAN
 set scan_enable scan_en
 set scan_chains {{0 clk} {1 clk} {2 clk} {3 ring_clk}}
