@@ -6,6 +6,9 @@ include flow/common/content.mk
 include tools/flow.mk
 include flow/common/layout.mk
 include eco/eco.mk
+include eco/a1.mk
+include tools/patch.mk
+include flow/common/spares.mk
 include flow/common/hierarchy.mk
 include flow/common/handoff.mk
 
