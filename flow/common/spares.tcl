@@ -41,26 +41,14 @@ proc spare_bin {x y size} {
   return [list [expr {$x / $size}] [expr {$y / $size}]]
 }
 
-# Samples that no place reaches, in channels between macros, are covered only
-# where a cell stands on them, by a group at that sample.
+# Samples that no place reaches, in channels between macros, get places of
+# their own there, since repair fills the channels with link buffers later.
 proc spare_group_centres {reach step clearance} {
   set block [ord::get_db_block]
   set radius [ord::microns_to_dbu $reach]
   set pitch [ord::microns_to_dbu $step]
   set samples [spare_free_samples $step 0]
   set places [spare_free_samples [expr {2 * $step}] $clearance]
-
-  # OCCUPIED SAMPLES
-  set occupied [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict set occupied [spare_bin $x $y $pitch] 1
-  }
 
   # REACH
   set bins [dict create]
@@ -99,26 +87,17 @@ proc spare_group_centres {reach step clearance} {
     }
     incr place_index
   }
-  set dropped 0
-  set open 0
-  set done {}
+  set open [llength $samples]
+  set done [lrepeat $open 0]
   set sample_index 0
   foreach sample $samples {
-    if {[info exists holders($sample_index)]} {
-      lappend done 0
-      incr open
-    } elseif {[dict exists $occupied [spare_bin {*}$sample $pitch]]} {
+    if {![info exists holders($sample_index)]} {
       lappend places $sample
       set covers($place_index) [reached $sample]
       foreach index $covers($place_index) {
         lappend holders($index) $place_index
       }
       incr place_index
-      lappend done 0
-      incr open
-    } else {
-      lappend done 1
-      incr dropped
     }
     incr sample_index
   }
@@ -161,8 +140,7 @@ proc spare_group_centres {reach step clearance} {
       }
     }
   }
-  puts "spares: [llength $centres] groups cover [expr {[llength $samples] - $dropped}] samples;\
- $dropped free samples out of reach and without a cell are left"
+  puts "spares: [llength $centres] groups cover [llength $samples] samples"
   return $centres
 }
 

@@ -82,6 +82,44 @@ foreach iterm $loads {
   $iterm connect $top_tap
 }
 
+# NORTH SPARE FLOPS
+# The spare flops in the upper half of the die, nearly all in the north strip,
+# hang on a tap of their own in that strip, fed from the middle node by
+# repeaters up the channel between processors 1 and 2. On the top's register
+# tree they drew that tree up the die, where no buffer stands over the
+# partitions, and made it 247 ps later at SS (779 against 532 ps).
+set spine_loads {}
+foreach iterm [$top_tap getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match spare_g* [$inst getName]]} {
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] > $spare_spine_above} {
+      lappend spine_loads $iterm
+    }
+  }
+}
+set west_box [[$block findInst u_proc1] getBBox]
+set east_box [[$block findInst u_proc2] getBBox]
+set spine_x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+set spine_top [expr {[$west_box yMax] + [ord::microns_to_dbu $spare_spine_reach]}]
+set feed $middle
+set count 0
+for {set y [expr {[ord::microns_to_dbu $trunk_y] + [ord::microns_to_dbu $spare_spine_spacing]}]} {$y < $spine_top} \
+  {set y [expr {$y + [ord::microns_to_dbu $spare_spine_spacing]}]} {
+  set feed [trunk_buffer clock_spare_spine_$count $feed $spine_x]
+  [$block findInst clock_spare_spine_$count] setLocation $spine_x $y
+  incr count
+}
+set spine_tap [trunk_buffer clock_spare_tap $feed $spine_x]
+[$block findInst clock_spare_tap] setLocation $spine_x $spine_top
+set spine_flops [dict create]
+foreach iterm $spine_loads {
+  $iterm disconnect
+  $iterm connect $spine_tap
+  dict set spine_flops [[$iterm getInst] getName] 1
+}
+puts "cts: [llength $spine_loads] spare flops on clock_spare_tap, $count repeaters up the spine"
+
 # END-STAGE LINK BANKS
 # The input stage's east link and the output stage's west link registers are
 # clocked by their stages' clock gates. Each gate hangs on a tap of its own,
@@ -136,7 +174,7 @@ foreach net [concat [list $top_tap [$block findNet ring_clk]] $link_nets] {
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -library $gated_tree_library -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
 # A link tap drives its gate only and needs no tree of its own.
-set tree_nets [list [$top_tap getName] ring_clk]
+set tree_nets [list [$top_tap getName] [$spine_tap getName] ring_clk]
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_buffer $clock_root_buffer -no_inverters -max_skew $clock_max_skew
 detailed_placement
@@ -205,8 +243,12 @@ dict for {tap_name entry} $link_taps {
   }
 }
 set top_pins {}
+set spine_pins {}
 foreach pin [clk_register_pins] {
-  if {![dict exists $link_pins [get_full_name $pin]]} {
+  set name [get_full_name $pin]
+  if {[dict exists $spine_flops [file dirname $name]]} {
+    lappend spine_pins $pin
+  } elseif {![dict exists $link_pins $name]} {
     lappend top_pins $pin
   }
 }
@@ -223,6 +265,23 @@ for {set stage 0} {$stage <= $top_delay_longest} {incr stage} {
   set early [expr {$top_mean < $partition_mean ? "clock_top_tap" : "clock_trunk_partitions"}]
   delay_tap $early [dict get $delay_stages $early]
   dict incr delay_stages $early
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The spare tap takes delay stages while its flops are clocked early against
+# the top's registers.
+dict set delay_stages clock_spare_tap 0
+while {[dict get $delay_stages clock_spare_tap] < $top_delay_longest} {
+  lassign [arrival_spread $top_pins slow] top_mean
+  lassign [arrival_spread $spine_pins slow] spine_mean spine_low spine_high
+  puts [format "cts: clock_spare_tap, %d delay stages, spare flops %.1f ps (%.1f to %.1f), top registers %.1f ps" \
+    [dict get $delay_stages clock_spare_tap] $spine_mean $spine_low $spine_high $top_mean]
+  if {$spine_mean >= $top_mean - $top_balance_tolerance} {
+    break
+  }
+  delay_tap clock_spare_tap [dict get $delay_stages clock_spare_tap]
+  dict incr delay_stages clock_spare_tap
   detailed_placement
   estimate_parasitics -placement
 }
