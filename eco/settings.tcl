@@ -46,3 +46,7 @@ set eco_limit 800
 
 # ROUTING
 set route_threads 4
+
+# FIRST METAL REVISION
+# The patch's nets route on M2 to M4 and leave every layer above as it was.
+set a1_signal_layers M2-M4

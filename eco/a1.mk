@@ -1,0 +1,65 @@
+A1_DIR := build/forestay_fec_a1
+A1_PATCH := $(A1_DIR)/patch
+A1_SCRIPTS := eco/a1.tcl eco/settings.tcl flow/forestay_fec/settings.tcl flow/common/kit.tcl flow/common/scan.tcl
+# The gate types of a spare group, which alone the patch may use.
+A1_SPARE_GATES := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+A1_READ_LIBS = $(SYNTH_LIBS) $(call macro_libs,forestay_fec)
+A1_GATE_LIBS = $(call kit_libs,LVT)
+
+.PHONY: forestay_fec_a1-patch forestay_fec_a1-final forestay_fec_a1-timing
+
+# FIRST METAL REVISION
+# The patch is what the revision's synthesized RTL has that the base's has
+# not: the registers that are new or whose next state differs, each as a
+# function of registers and ports that both netlists hold. Synthesis maps it
+# onto the spare groups' gate types, and the layout stage puts it on the
+# spares of the late change's routed top.
+$(A1_PATCH)/patch.sv $(A1_PATCH)/patch.json &: $(TOP_DIR)/synth/forestay_fec.v $(A1_SYNTH)/forestay_fec.v \
+  $(call content,eco/a1_patch.py)
+	@mkdir -p $(A1_PATCH)
+	$(PYTHON) eco/a1_patch.py derive --base $(TOP_DIR)/synth/forestay_fec.v --new $(A1_SYNTH)/forestay_fec.v \
+	  --lib $(A1_READ_LIBS) --module $(A1_PATCH)/patch.sv --json $(A1_PATCH)/patch.json | tee $(A1_PATCH)/derive.log
+
+$(A1_PATCH)/patch_cells.tcl: $(A1_PATCH)/patch.v $(A1_PATCH)/patch.json
+	$(PYTHON) eco/a1_patch.py cells --json $(A1_PATCH)/patch.json --mapped $(A1_PATCH)/patch.v \
+	  --lib $(A1_GATE_LIBS) --tcl $@
+
+# The revision's constraints and crossing entries name the spare flops that
+# hold STATUS[4]; the stage fails where its picks are other ones.
+A1_NAMED := eco/forestay_fec_a1.func.sdc eco/forestay_fec_a1.shift.sdc signoff/forestay_fec_a1.toml
+$(A1_DIR)/scratch/forestay_fec_a1.def: $(NORTH_DIR)/final/forestay_fec_north.def $(A1_PATCH)/patch_cells.tcl \
+  $(call content,$(A1_SCRIPTS) $(A1_NAMED))
+	$(call layout_step,eco/a1.tcl)
+	for register in 'held_status[44]' 'ring_status[44]'; do \
+	  flop=$$(awk -v r="$$register" 'index($$1, r) {print $$2}' $(A1_DIR)/eco/picks.txt); \
+	  [ -n "$$flop" ] || { echo "FAIL: no spare flop holds $$register"; exit 1; }; \
+	  for file in $(A1_NAMED); do \
+	    grep -qw "$$flop" $$file || { echo "FAIL: $$file does not name $$flop, which holds $$register"; exit 1; }; \
+	  done; \
+	done
+
+# The revision's DEF is the tapeout database's with the changed nets' entries
+# taken from the routed patch; no other line moves.
+$(A1_DIR)/final/forestay_fec_a1.def: $(A1_DIR)/scratch/forestay_fec_a1.def $(NORTH_DIR)/final/forestay_fec_north.def \
+  $(call content,eco/a1_splice.py)
+	@mkdir -p $(dir $@)
+	$(PYTHON) eco/a1_splice.py splice $(NORTH_DIR)/final/forestay_fec_north.def $(A1_DIR)/scratch/forestay_fec_a1.def \
+	  $(A1_DIR)/eco/changed_nets.txt $@
+	$(PYTHON) eco/a1_splice.py compare $(NORTH_DIR)/final/forestay_fec_north.def $@ $(A1_DIR)/eco/wiring.rpt
+
+$(A1_DIR)/final/klayout.lyt: $(call content,$(KLAYOUT_TEMPLATE))
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
+	  --lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(dir $@)
+
+$(A1_DIR)/final/forestay_fec_a1.gds: $(A1_DIR)/final/forestay_fec_a1.def $(A1_DIR)/final/klayout.lyt \
+  $(PARTITION_DIR)/final/window_proc.gds
+	GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz -rd design_name=forestay_fec -rd in_def=$(A1_DIR)/final/forestay_fec_a1.def \
+	  -rd in_files="$(KIT_GDS) $(PARTITION_DIR)/final/window_proc.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(A1_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)gds.log 2>&1 || (tail -n 30 $(dir $@)gds.log; false)
+	$(KLAYOUT_PYTHON) flow/common/stream_stable.py $@ >> $(dir $@)gds.log
+
+forestay_fec_a1-patch: $(A1_PATCH)/patch_cells.tcl
+forestay_fec_a1-final: $(A1_DIR)/final/forestay_fec_a1.def $(A1_DIR)/final/forestay_fec_a1.gds
