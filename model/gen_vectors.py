@@ -36,7 +36,9 @@ values (the files without a suffix have no change). ``flush`` sends 8 blocks,
 flushes, sends 8 more from an encoder start and flushes again. Its refill holds
 known zeros (``START`` = 1), or erasures for the ``_erased`` files. ``gain``
 decodes 12 blocks with scale 12 and offset 1 from the start, so that scaled LLRs
-reach the +15 and -15 limits.
+reach the +15 and -15 limits. ``clean`` is the second stream of ``flush`` sent
+alone after a core reset and a flush with nothing to send, so that it starts from
+a refill of known zeros and its first four blocks leave with no unsatisfied check.
 """
 
 
@@ -128,7 +130,7 @@ def main():
     args = parser.parse_args()
     table = slot_table.load(args.package)
 
-    for name in ("mixed", "workload", "config", "config_back", "flush", "gain"):
+    for name in ("mixed", "workload", "config", "config_back", "flush", "gain", "clean"):
         shutil.rmtree(os.path.join(args.out, name), ignore_errors=True)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "README.rst"), "w") as f:
@@ -164,6 +166,10 @@ def main():
         outs = decode_flush(table, llrs_a, llrs_b, known)
         write_case(folder, llrs_a + llrs_b if known else None, outs, suffix=suffix)
         summary(f"flush{suffix}", blocks_a + blocks_b, outs)
+
+    outs = decode_flush(table, [], llrs_b, known=True)
+    write_case(os.path.join(args.out, "clean"), llrs_b, outs)
+    summary("clean", blocks_b, outs)
 
     blocks, llrs = stream(606, [CONFIG_LEVEL] * 12)
     outs = decode(table, llrs, start=(12, 1))

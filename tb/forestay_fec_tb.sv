@@ -139,6 +139,7 @@ module forestay_fec_tb;
   task automatic finish_run();
     $display("[%0.2f ns] %s: %0d output blocks, %0d errors", $realtime, test_name,
              out_beats / BeatsOut, errors);
+    $display("[%0.2f ns] STATUS[4] compared in %0d reads, open in %0d", $realtime, seen_judged, seen_open);
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $fatal(1, "%0d errors", errors);
@@ -213,6 +214,11 @@ module forestay_fec_tb;
   int  core_resets_done = 0;
   bit  ready_error_shown = 1'b0;
   bit  valid_error_shown = 1'b0;
+  real core_fall_time = 0.0;     // first sample of the last core reset
+  int  core_in_beats = 0;        // beats taken since the last core reset
+  bit  seen_before_reset = 1'b0; // STATUS[4] may still show this as the reset starts
+  bit  flush_posted = 1'b0;      // a flush frame was sent and its end not yet seen
+  int  flushed_blocks = 0;       // blocks that a finished flush may have pushed out
 
   // LLR STREAM
   bit  llr_run = 1'b0;
@@ -227,6 +233,7 @@ module forestay_fec_tb;
   // DECODED OUTPUT
   logic [63:0] got_mem [MaxBlocksOut * BeatsOut];
   longint      last_beat_cycle [MaxBlocksOut];
+  real         first_beat_time [MaxBlocksOut];
   int  out_beats = 0;
   int  checked_beats = 0;
   int  ready_pct = 100;
@@ -267,8 +274,14 @@ module forestay_fec_tb;
     cycle++;
 
     if (!rst_n) begin
+      if (core_low == 0) begin
+        core_fall_time = $realtime;
+        seen_before_reset = seen_high();
+      end
       core_low++;
       core_high = 0;
+      core_in_beats = 0;
+      flushed_blocks = 0;
     end else begin
       if (core_low > 0) begin
         core_last_low = core_low;
@@ -315,7 +328,10 @@ module forestay_fec_tb;
 
     // input transfers
     llr_fired = llr_valid && llr_ready === 1'b1;
-    if (llr_fired) llr_accepted++;
+    if (llr_fired) begin
+      llr_accepted++;
+      core_in_beats++;
+    end
 
     // output transfers
     if (core_judging && dec_valid === 1'b1 && dec_ready) begin
@@ -323,6 +339,7 @@ module forestay_fec_tb;
         fail($sformatf("dec_last is %b on beat %0d of block %0d", dec_last, out_beats % BeatsOut,
                        out_beats / BeatsOut));
       if (out_beats < MaxBlocksOut * BeatsOut) begin
+        if (out_beats % BeatsOut == 0) first_beat_time[out_beats / BeatsOut] = $realtime;
         got_mem[out_beats] = dec_data;
         if (dec_last) last_beat_cycle[out_beats / BeatsOut] = cycle;
       end
@@ -397,6 +414,7 @@ module forestay_fec_tb;
   int  ring_resets_done = 0;
   longint ring_cycle = 0;
   bit  ring_idle_error_shown = 1'b0;
+  real ring_rise_time = 0.0;
 
   logic [7:0] tx_queue[$];
   int  tx_gap_left = 0;
@@ -447,6 +465,7 @@ module forestay_fec_tb;
       if (ring_low > 0) begin
         ring_last_low = ring_low;
         ring_low = 0;
+        ring_rise_time = $realtime;
       end
       ring_high++;
     end
@@ -532,8 +551,96 @@ module forestay_fec_tb;
     if (!ring_in_valid) ring_in_data = 8'(prng());
   end
 
+  // UNSAT_SEEN
+  // STATUS[4] is 1 once any block that left processor 3 since the core reset has a
+  // non-zero count in the model's UNSAT_LAST values. The status is up to about eight
+  // ring cycles old, so the bench bounds how many blocks have left. A block whose
+  // first beat was taken StatusAgeNs before the read was sent has surely left. Block k
+  // can leave only in the step that takes block k + 4 in, or in a flush, and at most
+  // one block beyond the one at the framer. Where the bounds disagree either value is
+  // taken, and the read is counted as open.
+  localparam real StatusAgeNs = 150.0;
+  localparam real ResetClearNs = 100.0;  // the ring's copy is cleared by then in a core reset
+
+  int seen_judged = 0;
+  int seen_open = 0;
+
+  function automatic bit unsat_any(int blocks);
+    for (int block = 0; block < blocks; block++)
+      if (unsat_mem[block][9:0] != 10'd0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit seen_high();
+    int by_input;
+    int by_output;
+    int blocks;
+    by_input = core_in_beats / BeatsIn - (flush_posted ? 0 : 4);
+    if (by_input < flushed_blocks) by_input = flushed_blocks;
+    by_output = out_beats / BeatsOut + 2;
+    blocks = by_input < by_output ? by_input : by_output;
+    if (expected_known && blocks > blocks_out) blocks = blocks_out;
+    if (blocks <= 0) return 1'b0;
+    if (!(expected_known && unsat_known)) return 1'b1;
+    return unsat_any(blocks);
+  endfunction
+
+  function automatic bit seen_low(real posted);
+    int started;
+    int blocks;
+    if (!(expected_known && unsat_known)) return 1'b0;
+    started = (out_beats + BeatsOut - 1) / BeatsOut;
+    blocks = 0;
+    while (blocks < started && blocks < blocks_out && blocks < MaxBlocksOut &&
+           first_beat_time[blocks] <= posted - StatusAgeNs)
+      blocks++;
+    return unsat_any(blocks);
+  endfunction
+
+  // Returns 1 with the expected bit where the bounds agree. Processor nodes read 0.
+  function automatic bit seen_expected(int node, real posted, output bit expected);
+    bit low;
+    bit high;
+    expected = 1'b0;
+`ifdef FEC_UNSAT_SEEN
+    if (node == 0) begin
+      high = seen_high();
+      if (core_fall_time > posted - ResetClearNs) begin
+        low = 1'b0;
+        high = high | seen_before_reset;
+      end else if (core_low > 0) begin
+        low = 1'b0;
+      end else begin
+        low = seen_low(posted);
+      end
+      if (ring_low > 0 || ring_rise_time > posted - StatusAgeNs) low = 1'b0;
+      if (low != high) begin
+        seen_open++;
+        $display("[%0.2f ns] STATUS[4] is not compared: either value fits a read sent at %0.2f ns",
+                 $realtime, posted);
+        return 1'b0;
+      end
+      expected = high;
+    end
+`endif
+    seen_judged++;
+    return 1'b1;
+  endfunction
+
+  task automatic status_read(int node, output logic [15:0] value);
+    real posted;
+    bit  expected;
+    posted = $realtime;
+    reg_read(node, RegStatus, value);
+    if (seen_expected(node, posted, expected) && value[4] !== expected)
+      fail($sformatf("node %0d STATUS reads %h, expected bit 4 (unsat_seen) %b", node, value, expected));
+  endtask
+
   // RING ACCESS
   function automatic int ring_post(logic [7:0] head, logic [15:0] data);
+    if (head[2:0] == 3'(RegControl) && data[1] &&
+        (head[7:6] == OpWriteAll || (head[7:6] == OpWrite && head[5:3] == 3'd0)))
+      flush_posted = 1'b1;
     tx_queue.push_back(head);
     tx_queue.push_back(data[7:0]);
     tx_queue.push_back(data[15:8]);
@@ -581,9 +688,17 @@ module forestay_fec_tb;
     ring_wait(ring_post(header(OpWriteAll, 0, register), value));
   endtask
 
+  // STATUS bit 4 always comes from the model, whatever the mask says.
   task automatic reg_expect(int node, int register, logic [15:0] expected, logic [15:0] mask, string what);
     logic [15:0] value;
+    real posted;
+    bit  seen;
+    posted = $realtime;
     reg_read(node, register, value);
+    if (register == RegStatus) begin
+      mask[4] = seen_expected(node, posted, seen);
+      expected[4] = seen;
+    end
     if ((value & mask) !== (expected & mask))
       fail($sformatf("node %0d %s reads %h, expected %h (mask %h)", node, what, value, expected, mask));
   endtask
@@ -868,16 +983,19 @@ module forestay_fec_tb;
     wait_cycles(7);
     core_reset_then_read(48, 1'b1, 0, RegBlockCount, 16'h0000, "BLOCK_COUNT");
     reg_expect(0, RegScale, 16'h0008, 16'hFFFF, "SCALE");
+    reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after a core reset");
 
     // while the window fills, after one apply of the defaults
     apply_all();
     wait_ring_cycles(20);
     wait_in_beats(3 * BeatsIn + 33, stream_limit(4));
     core_reset_then_read(48, 1'b1, 0, RegUnsatLast, 16'h0000, "UNSAT_LAST");
+    reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after a core reset");
 
     // at a block boundary of the output, no apply
     wait_out_beats(5 * BeatsOut, stream_limit(10));
     core_reset_then_read(48, 1'b1, 0, RegAppliedBlock, 16'h0000, "APPLIED_BLOCK");
+    reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after a core reset");
 
     // the stream that follows is checked in full
     wait_all_out(stream_limit(blocks_in));
@@ -909,6 +1027,7 @@ module forestay_fec_tb;
       reg_expect(4, RegOffset, 16'h0001, 16'hFFFF, "OFFSET");
       reg_expect(1, RegOffset, 16'h0001, 16'hFFFF, "OFFSET");
       reg_expect(0, RegStart, 16'h0000, 16'hFFFF, "START");
+      reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after a ring reset");
     end
 
     // bytes sent during a longer reset are dropped
@@ -970,7 +1089,7 @@ module forestay_fec_tb;
       core_reset(48, 1'b0);
       ring_idle();
       wait_ring_cycles(12);
-      reg_expect(4, RegStatus, 16'h0000, 16'h0001, "STATUS core in reset");
+      reg_expect(4, RegStatus, 16'h0000, 16'h0011, "STATUS core in reset");
     end
     reg_expect(0, RegScale, 16'h0006, 16'hFFFF, "SCALE");
     reg_expect(3, RegOffset, 16'h0002, 16'hFFFF, "OFFSET");
@@ -1075,15 +1194,27 @@ module forestay_fec_tb;
     int tries;
     tries = 0;
     do begin
-      reg_read(0, RegStatus, value);
+      status_read(0, value);
       tries++;
       if (tries > 60) fatal("STATUS never showed the flush active");
     end while (!value[2]);
   endtask
 
-  task automatic test_flush();
+  task automatic wait_flush_end();
     logic [15:0] value;
     int tries;
+    tries = 0;
+    do begin
+      wait_ring_cycles(20);
+      status_read(0, value);
+      tries++;
+      if (tries > 30) fatal("STATUS still shows the flush active");
+    end while (value[2]);
+    flush_posted = 1'b0;
+    flushed_blocks = core_in_beats / BeatsIn;
+  endtask
+
+  task automatic test_flush();
     bit flush_held;
     // The run with an erased refill flushes during a hold unless told otherwise.
     if (!$value$plusargs("flush_held=%d", flush_held)) flush_held = start_flag == 0;
@@ -1131,15 +1262,47 @@ module forestay_fec_tb;
     wait_all_out(stream_limit(16));
 
     // the flush ends once the refill is done
-    tries = 0;
-    do begin
-      wait_ring_cycles(20);
-      reg_read(0, RegStatus, value);
-      tries++;
-      if (tries > 30) fatal("STATUS still shows the flush active");
-    end while (value[2]);
+    wait_flush_end();
     check_counters(1'b0);
+    if (start_flag != 0) clean_after_reset();
     settle_and_finish();
+  endtask
+
+  // The flag of the flush stream must survive a ring reset and be cleared by a core
+  // reset. The clean case then leaves four blocks with no unsatisfied check from a
+  // refill of known zeros, and the flag must stay clear until its fifth block.
+  task automatic clean_after_reset();
+    ring_reset(4);
+    reg_write(0, RegStart, 16'h0001);
+    reg_expect(0, RegScale, 16'h0008, 16'hFFFF, "SCALE");
+    reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after a ring reset");
+
+    core_reset_start(600, 1'b0);
+    wait_ring_cycles(20);
+    reg_expect(0, RegStatus, 16'h0001, StatusMask, "STATUS during a core reset");
+    core_reset_wait();
+    wait_ring_cycles(15);
+    reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after a core reset");
+    reg_expect(0, RegStart, 16'h0001, 16'hFFFF, "START");
+
+    // a flush with nothing to send, then the clean stream
+    load_case("clean");
+    load_expected("dec.hex", "unsat.hex");
+    reg_write(0, RegControl, 16'h0003);
+    wait_flush_active();
+    wait_flush_end();
+    start_stream(blocks_in, 0);
+    wait_out_beats(4 * BeatsOut, stream_limit(blocks_in));
+    wait_cycles(400);
+    if (out_beats != 4 * BeatsOut) fail($sformatf("%0d output beats before the flush, expected 160", out_beats));
+    reg_expect(0, RegBlockCount, 16'h0004, 16'hFFFF, "BLOCK_COUNT");
+    reg_expect(0, RegUnsatLast, 16'h0000, 16'hFFFF, "UNSAT_LAST");
+    reg_expect(0, RegStatus, 16'h0000, StatusMask, "STATUS after clean blocks");
+
+    reg_write(0, RegControl, 16'h0003);
+    wait_all_out(stream_limit(blocks_in));
+    wait_flush_end();
+    check_counters(1'b0);
   endtask
 
   // TEST: RING
