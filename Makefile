@@ -7,13 +7,13 @@ include tools/flow.mk
 include flow/common/layout.mk
 include eco/eco.mk
 include eco/a1.mk
-include tools/patch.mk
+include tools/a1.mk
 include flow/common/spares.mk
 include flow/common/hierarchy.mk
 include flow/common/handoff.mk
 
 .PHONY: all model model-check vectors lint bench mutants early landing-checks-fail ci signoff \
-  signoff-window_proc signoff-forestay_fec signoff-forestay_fec_north own-checks clean
+  signoff-window_proc signoff-forestay_fec signoff-forestay_fec_north signoff-forestay_fec_a1 own-checks clean
 
 all: model
 
@@ -44,6 +44,7 @@ lint:
 bench:
 	$(SIGNOFF) run signoff/forestay_fec.toml --only lock,design,bench,coverage --out build/signoff/forestay_fec.bench
 	$(SIGNOFF) run signoff/window_proc.toml --only lock,design,bench,coverage --out build/signoff/window_proc.bench
+	$(SIGNOFF) run signoff/forestay_fec_a1.toml --only design,bench,coverage --out build/signoff/forestay_fec_a1.bench
 
 mutants:
 	$(SIGNOFF) run signoff/forestay_fec.toml --only mutants -j 8 --out build/signoff/forestay_fec.mutants
@@ -92,16 +93,19 @@ signoff-forestay_fec: forestay_fec-final
 signoff-forestay_fec_north: forestay_fec_north-final
 	$(SIGNOFF) run signoff/forestay_fec_north.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+signoff-forestay_fec_a1: forestay_fec_a1-final
+	$(SIGNOFF) run signoff/forestay_fec_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 own-checks:
-	$(MAKE) -k flat-timing flat-timing-north flat-timing-fails utilization vt-share check-floorplan feeds-check xcheck \
-	  scan-shift-window_proc scan-shift-forestay_fec xcheck-final eco-count eco-count-fails hold-count hold-count-fails \
-	  SCAN_STAGE=final
+	$(MAKE) -k flat-timing flat-timing-north flat-timing-a1 flat-timing-fails utilization vt-share check-floorplan \
+	  feeds-check xcheck scan-shift-window_proc scan-shift-forestay_fec scan-shift-forestay_fec_a1 xcheck-final xcheck-a1 \
+	  eco-count eco-count-fails hold-count hold-count-fails spare-check spare-check-fails SCAN_STAGE=final
 
 # Each part runs even when one before it fails, and the target fails at the end
 # if any of them did.
 signoff:
 	@failed=""; \
-	for part in signoff-window_proc signoff-forestay_fec signoff-forestay_fec_north own-checks; do \
+	for part in signoff-window_proc signoff-forestay_fec signoff-forestay_fec_north signoff-forestay_fec_a1 own-checks; do \
 	  $(MAKE) $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
