@@ -268,13 +268,15 @@ dict for {tap pair} [tap_offsets_now $tap_registers $targets] {
 
 # MACRO CLOCK TAPS
 # Each macro hangs behind one buffer ahead of the tap of the tile that holds
-# its clock pin, on the net that feeds the tap, so it is clocked about one tap
-# buffer before the tile's registers. Hung behind the tap, the check-state
-# memory, which is fed from several tiles, was clocked 10 ps after the
-# earliest of its feeding registers in the flat timing. The buffer stands macro_buffer_fraction of the way from
-# the pin towards the tap: standing at the pins, a column of memories had its
-# buffers side by side, drawing their switching current from one spot of the
-# grid.
+# its clock pin, on the net that feeds the tap's delay stages, so it is
+# clocked about one tap buffer and those stages before the tile's registers.
+# Behind the stages, a FIFO bank fed mostly from a neighbouring tile was
+# clocked 3.8 ps after its earliest feeding register at FF in the flat timing;
+# hung behind the tap, the check-state memory, which is fed from several
+# tiles, was clocked 10 ps after the earliest of them. The buffer stands
+# macro_buffer_fraction of the way from the pin towards the tap: standing at
+# the pins, a column of memories had its buffers side by side, drawing their
+# switching current from one spot of the grid.
 proc macro_lead {entry scene} {
   set name [[entry_inst $entry] getName]
   set feed [arrival_spread [macro_feed_pins $name] $scene]
@@ -291,7 +293,12 @@ dict for {entry root} $macro_roots {
   set tap_inst [$block findInst $tap]
   lassign [inst_point $tap_inst] tap_x tap_y
   set index [lsearch -exact [dict keys $macro_roots] $entry]
-  set net [clock_buffer macro_clock_$index $macro_clock_buffer [[$tap_inst findITerm A] getNet] \
+  set tap_input [[$tap_inst findITerm A] getNet]
+  set first_delay [$block findInst ${tap}_delay_0]
+  if {$first_delay ne "NULL"} {
+    set tap_input [[$first_delay findITerm A] getNet]
+  }
+  set net [clock_buffer macro_clock_$index $macro_clock_buffer $tap_input \
     [expr {$pin_x + $macro_buffer_fraction * ($tap_x - $pin_x)}] [expr {$pin_y + $macro_buffer_fraction * ($tap_y - $pin_y)}]]
   foreach iterm $iterms {
     $iterm connect $net
