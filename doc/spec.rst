@@ -518,6 +518,20 @@ trunk, and a 12 um north strip with cell rows and power stays mostly free for
 the late change. The LLR capture and ``llr_ready`` registers sit at the input
 stage's north-east corner. Top routing is M1 to M7.
 
+Both levels hold groups of spare cells for changes in metal alone: two
+NAND2, two NOR2 (four each at the top), two inverters, a buffer, an AOI22, an
+OAI22, an XOR2, two scan flops and a tie cell of each level. Every place of
+the core outside the macros lies within 42 um (x plus y) of a group's centre,
+which keeps every cell within 50 um of a group once the groups are legalized.
+Groups keep 6 um from the macros' edges where they can, and stand in the
+channels between the partitions, where the top's link buffers are placed,
+where they cannot. Gate inputs and flop data inputs are tied low and gate
+outputs are open. The spare flops are sinks of the clock tree and stand in
+the scan chains: in the partition on the decode clock, with one on ``clk`` and
+one on ``ring_clk`` in the group nearest the ring node; in the top on ``clk``
+itself, with one on ``ring_clk`` in each of the three groups nearest the ring
+node. No repair may size, move or use a spare.
+
 The power grid has M1 and M2 followpins and M5 and M6 straps in the partition,
 reaching the macros' M4 straps through M5, with supply pins on M6. The top adds
 M7 straps joining the partitions' M6 straps, and its own grid in the end
@@ -545,8 +559,9 @@ fills in below and between the taps that it is given:
   the latest tile's arrival, and for the output banks 7 ps later, which gives
   every link path 7 ps of hold while the facing banks stay within 10 ps.
 - Each macro's clock pins hang behind one buffer on the net that feeds the
-  tap of the tile that holds them, once the taps are balanced, so the macro is
-  clocked ahead of the tap itself. A macro is therefore clocked before every
+  tap of the tile that holds them, ahead of the tap's delay stages, once the
+  taps are balanced, so the macro is clocked ahead of the tap itself and of
+  the stages that delay the tile's registers. A macro is therefore clocked before every
   register that feeds it, also those in other tiles. The macros need 50 ps of
   hold at every input, while their input paths keep over 400 ps of setup slack
   and their outputs change 218 ps after the clock, so an early macro clock
@@ -608,6 +623,12 @@ same wire and cells up to its clock pins.
   fed from the middle node through repeaters every 100 um along the south
   strip, and delay stages ahead of the tap bring its bank to the partition
   bank that it faces, at SS and at FF.
+- The spare flops of the north strip hang on a tap of their own in that
+  strip, fed from the middle node by three repeaters up the channel between
+  processors 1 and 2, and delay stages ahead of that tap bring them to the
+  top's registers. On the top's register tap they drew its tree up the die,
+  where no buffer can stand over the partitions, and made every top register
+  about 250 ps later. The other top spare flops stay on the register tap.
 - The output stage's link bank is gated, while its framer registers (FIFO,
   decoded data and row state) run on ``clk`` itself and stay on the top's
   register tree, so the east tap drives its clock gate only. A gate that

@@ -61,8 +61,8 @@ $(A1_DIR)/final/forestay_fec_a1.gds: $(A1_DIR)/final/forestay_fec_a1.def $(A1_DI
 	  -r $(FLOW_HOME)/util/def2stream.py > $(dir $@)gds.log 2>&1 || (tail -n 30 $(dir $@)gds.log; false)
 	$(KLAYOUT_PYTHON) flow/common/stream_stable.py $@ >> $(dir $@)gds.log
 
-$(A1_DIR)/final/forestay_fec_a1.odb: $(A1_DIR)/final/forestay_fec_a1.def $(call content,eco/a1_db.tcl)
+$(A1_DIR)/route/forestay_fec_a1.odb: $(A1_DIR)/final/forestay_fec_a1.def $(call content,eco/a1_db.tcl)
 	$(PNR_RUN) eco/a1_db.tcl > $(A1_DIR)/final/db.log 2>&1 || { tail -20 $(A1_DIR)/final/db.log; false; }
 
 forestay_fec_a1-patch: $(A1_PATCH)/patch_cells.tcl
-forestay_fec_a1-final: $(A1_DIR)/final/forestay_fec_a1.def $(A1_DIR)/final/forestay_fec_a1.gds $(A1_DIR)/final/forestay_fec_a1.odb
+forestay_fec_a1-final: $(A1_DIR)/final/forestay_fec_a1.def $(A1_DIR)/final/forestay_fec_a1.gds $(A1_DIR)/route/forestay_fec_a1.odb

@@ -1,7 +1,7 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
-HANDOFF_LEVELS := window_proc forestay_fec forestay_fec_north
+HANDOFF_LEVELS := window_proc forestay_fec forestay_fec_north forestay_fec_a1
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_CORNER_slow := SS
@@ -12,13 +12,17 @@ HANDOFF_CORNER_fast := FF
 HANDOFF_SETTINGS_window_proc := flow/window_proc/settings.tcl
 HANDOFF_SETTINGS_forestay_fec := flow/forestay_fec/settings.tcl
 HANDOFF_SETTINGS_forestay_fec_north := flow/forestay_fec/settings.tcl
+HANDOFF_SETTINGS_forestay_fec_a1 := flow/forestay_fec/settings.tcl
 HANDOFF_SDC_window_proc := flow/constraints/window_proc
 HANDOFF_SDC_forestay_fec := flow/constraints/forestay_fec
 HANDOFF_SDC_forestay_fec_north := eco/forestay_fec_north
+HANDOFF_SDC_forestay_fec_a1 := eco/forestay_fec_a1
 HANDOFF_PARTITION_forestay_fec := window_proc
 HANDOFF_PARTITION_forestay_fec_north := window_proc
+HANDOFF_PARTITION_forestay_fec_a1 := window_proc
 HANDOFF_VIEWS_window_proc := $(addprefix $(BUILD)/window_proc/views/window_proc,.lef _slow.lib _typical.lib _fast.lib)
 HANDOFF_EXTRA_forestay_fec_north := $(BUILD)/forestay_fec_north/eco/instances.csv
+HANDOFF_EXTRA_forestay_fec_a1 := $(addprefix $(BUILD)/forestay_fec_a1/eco/,used_spares.txt picks.txt wiring.rpt)
 
 # A level's constraints may source those of another level.
 HANDOFF_CONSTRAINTS := $(wildcard flow/constraints/*.sdc eco/*.sdc)

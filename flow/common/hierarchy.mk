@@ -83,7 +83,7 @@ flat-timing-north: $(BUILD)/forestay_fec_north/route/forestay_fec_north.odb
 	  FLAT_DB_forestay_fec=$(BUILD)/forestay_fec_north/route/forestay_fec_north.odb
 
 # So is the first metal revision, from the database read from its DEF.
-flat-timing-a1: $(BUILD)/forestay_fec_a1/final/forestay_fec_a1.odb
+flat-timing-a1: $(BUILD)/forestay_fec_a1/route/forestay_fec_a1.odb
 	$(MAKE) flat-timing FLAT_DIR=$(BUILD)/flat_a1 FLAT_SDC_PREFIX=eco/forestay_fec_a1 \
-	  FLAT_DB_forestay_fec=$(BUILD)/forestay_fec_a1/final/forestay_fec_a1.odb
+	  FLAT_DB_forestay_fec=$(BUILD)/forestay_fec_a1/route/forestay_fec_a1.odb
 .PHONY: flat-timing-a1
