@@ -30,7 +30,15 @@ $(A1_PATCH)/patch_cells.tcl: $(A1_PATCH)/patch.v $(A1_PATCH)/patch.json
 A1_NAMED := eco/forestay_fec_a1.func.sdc eco/forestay_fec_a1.shift.sdc signoff/forestay_fec_a1.toml
 $(A1_DIR)/scratch/forestay_fec_a1.def: $(NORTH_DIR)/final/forestay_fec_north.def $(A1_PATCH)/patch_cells.tcl \
   $(call content,$(A1_SCRIPTS) $(A1_NAMED))
-	$(call layout_step,eco/a1.tcl)
+	@mkdir -p $(dir $@) $(A1_DIR)/eco
+	rm -f $(A1_DIR)/eco/blocked_spares.txt
+	for round in 1 2 3 4 5 6 7 8; do \
+	  $(PNR_RUN) eco/a1.tcl > $(dir $@)a1_$$round.log 2>&1 && { cp $(dir $@)a1_$$round.log $(dir $@)a1.log; break; }; \
+	  grep -q 'left out of the next round' $(dir $@)a1_$$round.log || { tail -n 30 $(dir $@)a1_$$round.log; exit 1; }; \
+	  sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $(dir $@)a1_$$round.log | grep . >> $(A1_DIR)/eco/blocked_spares.txt \
+	    || { echo "FAIL: no spare named in $(dir $@)a1_$$round.log"; exit 1; }; \
+	  [ $$round -lt 8 ] || { echo "FAIL: eight rounds found spares without pin access"; exit 1; }; \
+	done
 	for register in 'held_status[44]' 'ring_status[44]'; do \
 	  flop=$$(awk -v r="$$register" 'index($$1, r) {print $$2}' $(A1_DIR)/eco/picks.txt); \
 	  [ -n "$$flop" ] || { echo "FAIL: no spare flop holds $$register"; exit 1; }; \

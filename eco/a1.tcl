@@ -54,11 +54,20 @@ proc drive_point {point} {
 }
 
 # SPARES
-# Spare gates by kind and spare flops by clock, each with its place.
+# Spare gates by kind and spare flops by clock, each with its place. A spare
+# whose pins the held wiring shuts in was found by an earlier round of this
+# stage and is left out.
+set blocked [dict create]
+if {[file exists $a1_dir/eco/blocked_spares.txt]} {
+  foreach name [split [string trim [read [set stream [open $a1_dir/eco/blocked_spares.txt]]]] \n] {
+    dict set blocked $name 1
+  }
+  close $stream
+}
 set free_gates [dict create]
 set free_flops [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind]} {
+  if {![regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] || [dict exists $blocked [$inst getName]]} {
     continue
   }
   if {$kind eq "dff"} {
@@ -362,5 +371,11 @@ puts "a1: $held nets held as special wiring"
 set_routing_layers -signal $a1_signal_layers
 global_route
 set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
-detailed_route -output_drc $scratch_dir/drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $scratch_dir/drc.rpt -verbose 1} message]} {
+  if {$message ne "DRT-0073"} {
+    error $message
+  }
+  puts "a1: a used spare has no pin access under the held wiring and is left out of the next round"
+  exit 3
+}
 write_def $scratch_dir/forestay_fec_a1.def
