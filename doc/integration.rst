@@ -117,11 +117,26 @@ repair no longer pads those ends, the ECO changes 763 instances (238 added,
 216 resized, 507 moved) and the revision signs off with +63.0 ps of setup at
 SS on ``dec_ready`` and +79.5 ps on the LLR inputs.
 
+Metal revision
+--------------
+
+Both levels carry spare cells, so that a late functional change can be made
+in the metal layers alone. The first such change, ``STATUS[4]``
+(``unsat_seen``, see the interface document), is delivered as the revision
+``forestay_fec_a1`` of ``forestay_fec_north``: the same cells in the same
+places, with 41 spare cells of the top rewired on M1 to M4 and every other
+net's wiring and the clock tree as in the tapeout database. In
+``forestay_fec`` and ``forestay_fec_north`` ``STATUS[4]`` reads 0. The
+partition is the same in all three. The revision's hand-off holds the list
+of spare cells that it uses, where they stand, and the comparison of its
+wiring with the tapeout database's.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the hand-off of the partition ``window_proc``, the top
-``forestay_fec`` and its revision ``forestay_fec_north``, each into a folder
+``forestay_fec`` and its revisions ``forestay_fec_north`` and
+``forestay_fec_a1``, each into a folder
 ``build/handoff/LEVEL/`` of its own. None of it is committed. The layouts are
 copied as they were signed off and are never rebuilt by this target, which
 stops with the list of missing files when a level has not been built. Every

@@ -7,7 +7,7 @@ A1_SPARE_GATES := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2
 A1_READ_LIBS = $(SYNTH_LIBS) $(call macro_libs,forestay_fec)
 A1_GATE_LIBS = $(call kit_libs,LVT)
 
-.PHONY: forestay_fec_a1-patch forestay_fec_a1-final forestay_fec_a1-timing
+.PHONY: forestay_fec_a1-patch forestay_fec_a1-final a1-wiring-fails
 
 # FIRST METAL REVISION
 # The patch is what the revision's synthesized RTL has that the base's has
@@ -71,6 +71,15 @@ $(A1_DIR)/final/forestay_fec_a1.gds: $(A1_DIR)/final/forestay_fec_a1.def $(A1_DI
 
 $(A1_DIR)/route/forestay_fec_a1.odb: $(A1_DIR)/final/forestay_fec_a1.def $(call content,eco/a1_db.tcl)
 	$(PNR_RUN) eco/a1_db.tcl > $(A1_DIR)/final/db.log 2>&1 || { tail -20 $(A1_DIR)/final/db.log; false; }
+
+# The wiring comparison must fail on a copy of the revision whose first clock
+# net has one wire moved.
+a1-wiring-fails: $(A1_DIR)/final/forestay_fec_a1.def $(call content,eco/a1_splice.py)
+	$(PYTHON) eco/a1_splice.py spoil $< $(A1_DIR)/eco/spoiled.def
+	! $(PYTHON) eco/a1_splice.py compare $(NORTH_DIR)/final/forestay_fec_north.def $(A1_DIR)/eco/spoiled.def \
+	  $(A1_DIR)/eco/spoiled.rpt > $(A1_DIR)/eco/spoiled.log
+	grep -E '^FAIL: clock net .* differs from the tapeout database' $(A1_DIR)/eco/spoiled.log
+	rm -f $(A1_DIR)/eco/spoiled.def
 
 forestay_fec_a1-patch: $(A1_PATCH)/patch_cells.tcl
 forestay_fec_a1-final: $(A1_DIR)/final/forestay_fec_a1.def $(A1_DIR)/final/forestay_fec_a1.gds $(A1_DIR)/route/forestay_fec_a1.odb

@@ -138,6 +138,32 @@ def compare(args):
     return 0
 
 
+# SPOIL
+# A copy of a DEF whose first clock net has its first wire moved by one
+# database unit, for the comparison's failing input.
+def spoil(args):
+    head, count_line, nets, tail = read_sections(args.source)
+    for entry in nets:
+        text = ''.join(entry)
+        if '+ USE CLOCK' in text and '+ ROUTED' in text:
+            moved = re.sub(r'(\+ ROUTED \S+ (?:TAPER )?\( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 1),
+                           text, count=1)
+            if moved == text:
+                raise SystemExit(f'FAIL: no wire of {net_name(entry)} could be moved')
+            entry[:] = [moved]
+            print(f'spoil: moved the first wire of clock net {net_name(entry)}')
+            break
+    else:
+        raise SystemExit('FAIL: no routed clock net to spoil')
+    with open(args.out, 'w') as stream:
+        stream.writelines(head)
+        stream.write(count_line)
+        for entry in nets:
+            stream.writelines(entry)
+        stream.writelines(tail)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -150,8 +176,11 @@ def main():
     second.add_argument('base')
     second.add_argument('revision')
     second.add_argument('report')
+    third = commands.add_parser('spoil')
+    third.add_argument('source')
+    third.add_argument('out')
     args = parser.parse_args()
-    return splice(args) if args.command == 'splice' else compare(args)
+    return {'splice': splice, 'compare': compare, 'spoil': spoil}[args.command](args)
 
 
 if __name__ == '__main__':
