@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed five times by readers who had no part in it and worked
-concrete cases through it, and the plan of release 1.1's job once more before
-that job started (sixth review). Each row below is a case that broke the plan as it
+concrete cases through it, and the plans of release 1.1's and release 1.2's
+jobs once more before those jobs started (sixth and seventh reviews). Each row below is a case that broke the plan as it
 then stood, with the fix that the specification now carries and the test or
 run that covers it. Where a covering run has not yet passed, the README's
 status table says so.
@@ -462,3 +462,84 @@ figures.
        derivation is not made in this job, and the capture registers keep
        release 1.0's tree.
      - Port slack of both revisions at SS and FF (runs r24 and r25).
+
+Seventh review: spare cells and the first metal revision (release 1.2)
+----------------------------------------------------------------------
+
+The plan of release 1.2's job, spare cells at both levels and a metal-only
+functional change on the late change's revision, was reviewed before it
+started. The review found five faults in its first draft. The rows give the
+fix that the job's plan carried and the run or check that covers it; run
+r26 holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The new bit's held and readable copies are spare flops, which keep
+       their spare names under the frozen base layers and clock tree. The
+       held-status crossing entry and the shared bound on the held status
+       name ``u_status.held_status`` and ``u_status.ring_status``, so the
+       revision would have an unlisted crossing and a 1 ns path with hold
+       between the two flops.
+     - serious
+     - The revision's constraints (both modes) and its crossing entry name
+       the two spare flops that the patch takes, with the held status's
+       reason. The layout stage fails where its picks are other flops than
+       those named.
+     - The revision's crossings and timing checks; the name check of the
+       revision's layout stage (seen failing once, when a rebuilt base moved
+       the picks).
+   * - R19
+     - A spare flop behind a clock gate carries an enable that the change
+       lacks: on the clock of the nearest registers, a top spare may sit
+       behind the sequencer's table-timer gate, a unit's decode gate or a
+       link bank's tap, and no metal change can move it to another branch.
+     - serious
+     - Top spare flops hang on the ungated ``clk`` (the register tap, or in
+       the north strip a spare tap of its own) or, in the three groups
+       nearest the ring node, on ``ring_clk``; partition spare flops on the
+       decode clock, with one on ``clk`` and one on ``ring_clk`` in the
+       group nearest the ring node.
+     - Each spare flop's clock in the spare check's report; the revision's
+       equivalence check.
+   * - R20
+     - Four configurations in series pass the six-hour landing window: the
+       run grows from 2 h 48 min to about 3 h 50 min, and the release bars,
+       two at a time, add at least 2 h 15 min.
+     - serious
+     - Each configuration's release bars start as soon as its part has
+       passed, beside the next part, at most two sign-off runs at once after
+       a memory trial; otherwise land between runs and finish on the same
+       clone in the next session.
+     - Start and end times of each part and bar in the release record.
+   * - R21
+     - The spare check as drafted failed every correct spare flop: it
+       required every spare input tied and every output unloaded, while
+       each spare flop has its clock on the tree, its scan enable and scan
+       input on the chain, and its output driving the next scan input.
+     - serious
+     - The rule is per pin: gate inputs tied and outputs open; a flop's
+       data input tied, its clock, scan enable, scan input and output as
+       the tree and the chain left them; on the revision the used spares
+       pass as listed.
+     - ``make spare-check`` and ``make spare-check-fails`` (eight spoiled
+       copies of the routed partition, each failing with its own message).
+   * - R22
+     - Routing the metal revision can move the top's clock trunk unseen:
+       the router moves neighbouring wires and the clock trunks of a routed
+       database, and the frozen clock tree compares only cells, places and
+       sinks.
+     - serious
+     - The revision's stage turns every net that it does not change into
+       special wiring, shape for shape, before it routes, and takes from
+       that session only the changed nets' entries into the tapeout DEF.
+       Every other net's entry is compared with the tapeout database's.
+     - The revision's wiring report (no clock net differs) and its flat
+       timing.
