@@ -112,6 +112,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
 $(HANDOFF_DIR)/forestay_fec_north/instances.csv: $(HANDOFF_WORK)/forestay_fec_north/inputs
 	cp $(HANDOFF_EXTRA_forestay_fec_north) $@
 
+# So do the metal revision's used spares, picks and wiring comparison.
+$(addprefix $(HANDOFF_DIR)/forestay_fec_a1/,$(notdir $(HANDOFF_EXTRA_forestay_fec_a1))) &: $(HANDOFF_WORK)/forestay_fec_a1/inputs
+	cp $(HANDOFF_EXTRA_forestay_fec_a1) $(HANDOFF_DIR)/forestay_fec_a1/
+
 # MANIFEST
 # A line a file, in name order: SHA-256, size in bytes and name.
 $(HANDOFF_DIR)/%/manifest.txt:
