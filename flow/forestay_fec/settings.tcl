@@ -134,7 +134,10 @@ set macro_tap_buffer BUFx2_ASAP7_75t_L
 # TIMING REPAIR
 set port_buffer BUFx2_ASAP7_75t_L
 set scan_root_buffer BUFx12_ASAP7_75t_L
-set scan_span_buffer BUFx4_ASAP7_75t_L
+# A span buffer drives the net from its half's parent, which can cross half
+# the row: with a BUFx4 one such net reached 0.323 ns of slew at SS against
+# the limit of 0.32 ns once the spare flops had joined the tree.
+set scan_span_buffer BUFx8_ASAP7_75t_L
 set scan_span_limit 80
 set reset_delay_buffer BUFx2_ASAP7_75t_R
 set reset_delay_stages {rst_n 12 ring_rst_n 6}
