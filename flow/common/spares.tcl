@@ -299,17 +299,24 @@ proc insert_spare_groups {reach step clearance cells counts base_clock near_cloc
 }
 
 # SCAN OF SPARE FLOPS
-# The groups go in after the chains and the scan enable tree, so that they
-# can cover the tree's buffers. Each spare flop then takes its enable from
-# the nearest scan flop of its clock and follows that flop in its chain.
-proc join_spare_flops {} {
+# The groups go in after the chains and the scan enable tree. Each spare flop
+# then takes its enable from the nearest scan flop of its clock and follows
+# that flop in its chain. Where the chains are not ordered again by clock
+# leaf after the tree (the top), that flop must hang on the spare's own clock
+# net: behind an end stage's link tap, a neighbour clocked earlier than the
+# spare left its scan input 0.8 ps short of hold at FF.
+proc join_spare_flops {same_net} {
   set block [ord::get_db_block]
   set by_clock [dict create]
   foreach flop [scan_flops] {
     if {[string match spare_g* [$flop getName]]} {
       continue
     }
-    dict lappend by_clock [clock_port_of [$flop findITerm CLK]] $flop
+    set key [clock_port_of [$flop findITerm CLK]]
+    if {$same_net} {
+      set key [[[$flop findITerm CLK] getNet] getName]
+    }
+    dict lappend by_clock $key $flop
   }
   set joined 0
   foreach flop [spare_instances] {
@@ -317,6 +324,9 @@ proc join_spare_flops {} {
       continue
     }
     set clock [clock_port_of [$flop findITerm CLK]]
+    if {$same_net} {
+      set clock [[[$flop findITerm CLK] getNet] getName]
+    }
     if {![dict exists $by_clock $clock]} {
       error "spares: no scan flop on $clock for [$flop getName]"
     }

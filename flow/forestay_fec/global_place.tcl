@@ -25,7 +25,7 @@ buffer_tree $scan_enable $scan_enable_fanout $scan_enable_buffer
 # The spare flops run on clk itself, which the top's register tree serves, and
 # near the ring node on ring_clk.
 insert_spare_groups $spare_reach $spare_sample_step $spare_clearance $spare_cells $spare_counts clk ring_clk $spare_extra_flops
-join_spare_flops
+join_spare_flops 1
 hold_spares 1
 global_connect
 

@@ -85,7 +85,10 @@ set scan_chains {{16 clk} {17 clk} {18 ring_clk}}
 set sync_first_stage *meta*
 set scan_column 10.8
 set scan_out_buffer BUFx2_ASAP7_75t_L
-set scan_enable_buffer BUFx4_ASAP7_75t_L
+# The tree's buffers drive their halves across the row too: with a BUFx4 one
+# net of the tree reached 0.331 ns of slew at SS once the spare flops had
+# joined it, against the limit of 0.32 ns.
+set scan_enable_buffer BUFx8_ASAP7_75t_L
 set scan_enable_fanout 36
 
 # PLACEMENT

@@ -25,7 +25,7 @@ buffer_tree $scan_enable $scan_enable_fanout $scan_enable_buffer
 # The spare flops run on the decode clock, behind the unit's clock gate.
 set decode_clock [[[[[ord::get_db_block] findInst $clock_gate] findITerm GCLK] getNet] getName]
 insert_spare_groups $spare_reach $spare_sample_step $spare_clearance $spare_cells $spare_counts $decode_clock ring_clk $spare_extra_flops
-join_spare_flops
+join_spare_flops 0
 hold_spares 1
 global_connect
 
