@@ -25,35 +25,44 @@ $(A1_PATCH)/patch_cells.tcl: $(A1_PATCH)/patch.v $(A1_PATCH)/patch.json
 	$(PYTHON) eco/a1_patch.py cells --json $(A1_PATCH)/patch.json --mapped $(A1_PATCH)/patch.v \
 	  --lib $(A1_GATE_LIBS) --tcl $@
 
-# The revision's constraints and crossing entries name the spare flops that
-# hold STATUS[4]; the stage fails where its picks are other ones.
+# ROUNDS
+# A round places and routes the patch with every other net held, splices the
+# changed nets into the tapeout DEF and checks the result with the router's
+# rule check. A spare whose pins the held wiring shuts in, or whose net breaks
+# a rule against another net of the patch, is left out of the next round: the
+# router's own pass saw no fault where two adjacent spare outputs broke M2's
+# end-of-line rules once spliced.
 A1_NAMED := eco/forestay_fec_a1.func.sdc eco/forestay_fec_a1.shift.sdc signoff/forestay_fec_a1.toml
-$(A1_DIR)/scratch/forestay_fec_a1.def: $(NORTH_DIR)/final/forestay_fec_north.def $(A1_PATCH)/patch_cells.tcl \
-  $(call content,$(A1_SCRIPTS) $(A1_NAMED))
-	@mkdir -p $(dir $@) $(A1_DIR)/eco
+$(A1_DIR)/final/forestay_fec_a1.def: $(NORTH_DIR)/final/forestay_fec_north.def $(A1_PATCH)/patch_cells.tcl \
+  $(call content,$(A1_SCRIPTS) $(A1_NAMED) eco/a1_splice.py eco/a1_drc.tcl)
+	@mkdir -p $(dir $@) $(A1_DIR)/scratch $(A1_DIR)/eco
 	rm -f $(A1_DIR)/eco/blocked_spares.txt
 	for round in 1 2 3 4 5 6 7 8; do \
-	  $(PNR_RUN) eco/a1.tcl > $(dir $@)a1_$$round.log 2>&1 && { cp $(dir $@)a1_$$round.log $(dir $@)a1.log; break; }; \
-	  grep -q 'left out of the next round' $(dir $@)a1_$$round.log || { tail -n 30 $(dir $@)a1_$$round.log; exit 1; }; \
-	  sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $(dir $@)a1_$$round.log | grep . >> $(A1_DIR)/eco/blocked_spares.txt \
-	    || { echo "FAIL: no spare named in $(dir $@)a1_$$round.log"; exit 1; }; \
-	  [ $$round -lt 8 ] || { echo "FAIL: eight rounds found spares without pin access"; exit 1; }; \
+	  log=$(A1_DIR)/scratch/a1_$$round.log; \
+	  if ! $(PNR_RUN) eco/a1.tcl > $$log 2>&1; then \
+	    grep -q 'left out of the next round' $$log || { tail -n 30 $$log; exit 1; }; \
+	    sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $$log | grep . >> $(A1_DIR)/eco/blocked_spares.txt \
+	      || { echo "FAIL: no spare named in $$log"; exit 1; }; \
+	  else \
+	    $(PYTHON) eco/a1_splice.py splice $(NORTH_DIR)/final/forestay_fec_north.def $(A1_DIR)/scratch/forestay_fec_a1.def \
+	      $(A1_DIR)/eco/changed_nets.txt $@ || exit 1; \
+	    DEF=$@ REPORT=$(A1_DIR)/scratch/drc_$$round.rpt $(PNR_RUN) eco/a1_drc.tcl > $(A1_DIR)/scratch/drc_$$round.log 2>&1 \
+	      || { tail -n 30 $(A1_DIR)/scratch/drc_$$round.log; exit 1; }; \
+	    grep -q 'check_drc: 0 violations' $(A1_DIR)/scratch/drc_$$round.log && { cp $$log $(A1_DIR)/scratch/a1.log; break; }; \
+	    sed -n 's/.*srcs:.* net:a1_\(spare_g[0-9]*_[a-z0-9]*_[0-9]*\).*/\1/p' $(A1_DIR)/scratch/drc_$$round.rpt | sort -u | tail -n 1 \
+	      | grep . >> $(A1_DIR)/eco/blocked_spares.txt \
+	      || { echo "FAIL: rule faults outside the patch in $(A1_DIR)/scratch/drc_$$round.rpt"; rm -f $@; exit 1; }; \
+	    rm -f $@; \
+	  fi; \
+	  [ $$round -lt 8 ] || { echo "FAIL: eight rounds left spares out"; exit 1; }; \
 	done
 	for register in 'held_status[44]' 'ring_status[44]'; do \
 	  flop=$$(awk -v r="$$register" 'index($$1, r) {print $$2}' $(A1_DIR)/eco/picks.txt); \
-	  [ -n "$$flop" ] || { echo "FAIL: no spare flop holds $$register"; exit 1; }; \
+	  [ -n "$$flop" ] || { echo "FAIL: no spare flop holds $$register"; rm -f $@; exit 1; }; \
 	  for file in $(A1_NAMED); do \
-	    grep -qw "$$flop" $$file || { echo "FAIL: $$file does not name $$flop, which holds $$register"; exit 1; }; \
+	    grep -qw "$$flop" $$file || { echo "FAIL: $$file does not name $$flop, which holds $$register"; rm -f $@; exit 1; }; \
 	  done; \
 	done
-
-# The revision's DEF is the tapeout database's with the changed nets' entries
-# taken from the routed patch; no other line moves.
-$(A1_DIR)/final/forestay_fec_a1.def: $(A1_DIR)/scratch/forestay_fec_a1.def $(NORTH_DIR)/final/forestay_fec_north.def \
-  $(call content,eco/a1_splice.py)
-	@mkdir -p $(dir $@)
-	$(PYTHON) eco/a1_splice.py splice $(NORTH_DIR)/final/forestay_fec_north.def $(A1_DIR)/scratch/forestay_fec_a1.def \
-	  $(A1_DIR)/eco/changed_nets.txt $@
 	$(PYTHON) eco/a1_splice.py compare $(NORTH_DIR)/final/forestay_fec_north.def $@ $(A1_DIR)/eco/wiring.rpt
 
 $(A1_DIR)/final/klayout.lyt: $(call content,$(KLAYOUT_TEMPLATE))
