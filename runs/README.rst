@@ -498,5 +498,55 @@ this table give the paths, causes and fixes.
      - n/a
      - every flat figure passes; output bank -9.7 / +7.1 ps; skew 58.5 / 30.0 ps
      - ``r25_release11_signoff.rst``
+   * - r26
+     - window_proc
+     - spare cells, development build and whole sign-off
+     - +61.1
+     - 0
+     - +2.4
+     - 3 tracks on 3 gcells
+     - drc pass
+     - SIGNOFF PASS; 21 spare groups, 296 cells; 1,829 hold cells and buffers; 163.41 mW
+     - ``r26_spares_metal_revision.rst``
+   * - r26
+     - forestay_fec
+     - spare cells, third base, whole sign-off
+     - +95.2
+     - 0
+     - +2.1
+     - 1 track on 1 gcell
+     - drc pass
+     - SIGNOFF PASS (first two bases failed electrical, the second also one hold end); 81 spare groups, 1,461 cells; 715.94 mW
+     - ``r26_spares_metal_revision.rst``
+   * - r26
+     - forestay_fec_north
+     - late change ECO on the third base, partial sign-off
+     - +7.2
+     - 0
+     - +3.3
+     - 0
+     - not run
+     - frozen, equiv, crossings, electrical, slack, constraints pass; 683 ECO instances
+     - ``r26_spares_metal_revision.rst``
+   * - r26
+     - forestay_fec_a1
+     - metal revision, whole sign-off (drc unfinished)
+     - +7.2
+     - 0
+     - +1.9
+     - n/a
+     - not finished
+     - every finished check passes; 41 spares used, 71 nets changed on M1 to M4, no clock net changed
+     - ``r26_spares_metal_revision.rst``
+   * - r26
+     - all revisions, flat
+     - own checks
+     - +47.2
+     - 0
+     - +6.0
+     - n/a
+     - n/a
+     - every flat figure passes; output bank +2.2 / -0.2 ps; skew 88.7 / 72.7 ps
+     - ``r26_spares_metal_revision.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.

@@ -1,11 +1,13 @@
 r26: spare cells at both levels and the first metal revision
 ============================================================
 
-Development builds of commit ``591fff8`` (layout scripts as in that commit)
-in the working build folder, with the whole sign-off of the four
-configurations run on them (``--record``). They are no release: release 1.2
-needs one ``make signoff`` from a clean checkout, the release bars and the
-hand-off, which this run did not do.
+Development builds in the working build folder, with the whole sign-off of
+the configurations run on them (``--record``): the partition of commit
+``1bbf02e``, which later commits rebuilt to the same DEF, views and GDS, and
+the top, the north revision and the metal revision of commit ``a21adf9``,
+after two rounds of fixes that the top's sign-off asked for (below). They are
+no release: release 1.2 needs one ``make signoff`` from a clean checkout, the
+release bars and the hand-off, which this run did not do.
 
 .. image:: images/window_proc_r26_routed.png
    :width: 300
@@ -109,42 +111,45 @@ the spare of its kind nearest what it joins:
    * - register or cells
      - spares
    * - held status bit 44 (``clk``)
-     - ``spare_g048_dff_0`` at (734, 4) um
+     - ``spare_g048_dff_0`` at (735, 4) um
    * - ``unsat_seen`` (``clk``)
      - ``spare_g048_dff_1``
    * - readable status bit 44 (``ring_clk``)
-     - ``spare_g027_dff_2`` at (694, 6) um
+     - ``spare_g027_dff_2`` at (699, 6) um
    * - 38 gates
      - groups 16, 27, 38, 48 and 80 along the south strip (x 654 to 807 um)
 
 Every net that the patch leaves alone is turned into special wiring, shape
 for shape, before routing, so the router treats it as fixed metal, and only
-the changed nets' entries go into the tapeout DEF. In its first round the
-router found no access point for ``spare_g048_nand2_3``'s output under the
-held wiring; the stage left that spare out and routed the second round with
-no violation. The comparison with the north revision's DEF
-(``r26/forestay_fec_a1_wiring.rpt``):
+the changed nets' entries go into the tapeout DEF. On one earlier build of
+the base the router found no access point for ``spare_g048_nand2_3``'s output
+under the held wiring; the stage left that spare out and routed its second
+round with no violation. On the final base the first round routed. The
+comparison with the north revision's DEF (``r26/forestay_fec_a1_wiring.rpt``):
 
 .. code-block:: text
 
-   nets compared             30558
+   nets compared             30578
    nets that differ          71
      new nets                38
      rerouted nets           33
    clock nets                487
    clock nets that differ    0
-   layers with shapes of differing nets: M1 to M4, V1 to V3 (71 to 65 nets),
-   M5 and V4 (2 nets, wiring that two rerouted nets had before)
+   layers with shapes of differing nets: M1 and V1 (71 nets), M2 (71),
+   V2 and M3 (69), V3 and M4 (66)
 
-The new wiring lies on M1 to M4; M5 and V4 change only where two rerouted
-nets lose their old wiring, and M6 and above are untouched. With the layout
+The changed wiring lies on M1 to M4 and V1 to V3; M5 and above and V4 and
+above are as in the tapeout database. (On earlier builds of the base, one or
+two rerouted nets had had wiring on M5, so M5 and V4 changed where they lost
+it.) With the layout
 stage's checks, the sign-off's early checks of the revision passed before its
 whole run: ``equiv`` against the synthesized revision RTL, ``rtl`` against the
 revision RTL, and ``frozen`` with ports, base layers, clock tree, pins, pin
 order and outline kept.
 
-The late change's ECO on this base changed 639 instances (171 added, 219
-resized, 452 moved), against at most 780 to keep a base, and touched no spare.
+The late change's ECO on the final base changed 683 instances (206 added,
+214 resized, 470 moved), against at most 780 to keep a base, and touched no
+spare (630 and 639 on the two earlier bases).
 
 Worst setup paths at SS
 -----------------------
@@ -175,6 +180,75 @@ fall from release 1.0 came with the partition's placement and repair as a
 whole on the lanes' min-sum logic, which we did not separate further. This
 base reads +61.1 ps at the partition's sign-off (+23.3 ps over release 1.1)
 and +47.2 ps between registers in the flat timing (+23.7 ps).
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration and build
+     - verdict
+     - figures
+   * - ``window_proc`` (``1bbf02e``)
+     - SIGNOFF PASS, 28 checks
+     - setup +61.1 ps at SS, hold +2.4 ps at FF; 163.41 mW (163.30 in
+       release 1.1, +0.07%), clock 13.64 mW; IR 0.79%; clock latency
+       390.8 ps at SS (343.7), skew 33.0 ps (49.4)
+   * - ``forestay_fec`` and ``forestay_fec_north``, first base (``591fff8``)
+     - SIGNOFF FAIL: 28 and 29 checks passed, electrical failed
+     - one scan enable tree net from the middle channel to halves 476 um
+       apart: 0.3229 ns of slew at SS against 0.32 ns. Top 715.94 mW
+       (713.98, +0.27%), clock 4.81 mW (3.40); IR 1.48%; latency 656 ps
+       (635.4), skew 69.4 ps; hold +2.3 ps at FF; the north revision's
+       setup +21.7 ps at SS on ``dec_ready``
+   * - ``forestay_fec``, second base (``1831b88``, BUFx8 span buffers)
+     - SIGNOFF FAIL (stopped after timing)
+     - electrical: another tree net, driven by a tree buffer, 0.3313 ns;
+       slack: hold -0.8 ps at FF into ``spare_g028_dff_0/SI`` from an input
+       stage link bank register, clocked earlier by its own link tap
+   * - ``forestay_fec``, final base (``a21adf9``: BUFx8 tree buffers, top
+       spare flops follow a scan flop of their own clock net)
+     - SIGNOFF PASS, 29 checks
+     - setup +95.2 ps at SS (LLR inputs), hold +2.1 ps at FF; 715.94 mW
+       (713.98, +0.27%), clock 4.75 mW (3.40); IR 1.48% / 1.28%; clock
+       latency 618.6 ps at SS (635.4); the sign-off's skew over the top's
+       own registers 97.2 ps (30.6), set by the north strip's spare flops;
+       mutants 93.3% and 70%
+   * - ``forestay_fec_north``, final base
+     - SIGNOFF PARTIAL: frozen, equiv, crossings, electrical, parasitics,
+       corners, slack, exceptions, clocks, constrained and sdc pass; its
+       whole run was not repeated on the final base
+     - setup +7.2 ps at SS on ``llr_data[156]`` at the revision's budgets
+       (+63.0 in release 1.1), hold +3.3 ps at FF; ECO 683 instances
+   * - ``forestay_fec_a1``, final base, first build
+     - SIGNOFF FAIL (stopped after routing): routing failed, every other
+       check that had run passed (lock to gatesim, frozen, equiv, rtl,
+       crossings, electrical, slack)
+     - three end-of-line faults on M2 between the outputs of the adjacent
+       spare NAND2s 0 and 1 of group 48, which the router's own pass had not
+       reported; its rule check on the spliced DEF finds them, and the stage
+       now checks each round (``8a607a3``)
+   * - ``forestay_fec_a1``, final base (``8a607a3``)
+     - every check that ended passed (lock, size, structure, placement,
+       design, grid, equiv, crossings, frozen, coverage, bench, parasitics,
+       electrical, slack, power, corners, macros, rtl, clocks, constrained,
+       exceptions, sdc, routing, gatesim, lvs, mutants, ir); drc had not
+       ended when the results were landed
+     - setup +7.2 ps at SS, hold +1.9 ps at FF; the router's rule check of
+       the spliced DEF: 0 faults in the second round
+
+The worst path of each check, mode and corner of every configuration's run
+is in ``r26/NAME_signoff.txt`` (``flow/common/signoff_excerpt.py``).
+
+Flat timing on the final base (own checks): +47.2 ps setup at SS and +6.0 ps
+hold at FF between registers; FF hold across every boundary +12.4 ps or
+more; link banks between partitions within 7.2 ps (input stage -0.8 /
+-4.5 ps, output stage +2.2 / -0.2 ps at SS / FF); skew 88.7 ps at SS and 72.7 ps at FF, between
+``u_output.dec_data[26]`` and a north strip spare flop: on this base the
+spare tap came 86 ps after the top's registers (733 against 647 ps at SS on
+the placement estimate), and its delay stages only ever make it later. The
+north revision reads the same to within 1 ps, skew 89.6 / 74.9 ps.
 
 Not done in this run
 --------------------
