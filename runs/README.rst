@@ -530,13 +530,13 @@ this table give the paths, causes and fixes.
      - ``r26_spares_metal_revision.rst``
    * - r26
      - forestay_fec_a1
-     - metal revision, whole sign-off (drc unfinished)
+     - metal revision, whole sign-off
      - +7.2
      - 0
      - +1.9
      - n/a
-     - not finished
-     - every finished check passes; 41 spares used, 71 nets changed on M1 to M4, no clock net changed
+     - drc pass
+     - SIGNOFF PASS; 41 spares used, 71 nets changed on M1 to M4, no clock net changed
      - ``r26_spares_metal_revision.rst``
    * - r26
      - all revisions, flat

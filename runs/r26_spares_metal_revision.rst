@@ -230,11 +230,10 @@ Sign-off
        reported; its rule check on the spliced DEF finds them, and the stage
        now checks each round (``8a607a3``)
    * - ``forestay_fec_a1``, final base (``8a607a3``)
-     - every check that ended passed (lock, size, structure, placement,
-       design, grid, equiv, crossings, frozen, coverage, bench, parasitics,
-       electrical, slack, power, corners, macros, rtl, clocks, constrained,
-       exceptions, sdc, routing, gatesim, lvs, mutants, ir); drc had not
-       ended when the results were landed
+     - SIGNOFF PASS, 30 checks (frozen with ports, base layers, clock
+       tree, pins, pin order and outline; equiv against the synthesized
+       revision RTL; rtl against the revision RTL; crossings with the two
+       spare flops named; drc and lvs)
      - setup +7.2 ps at SS, hold +1.9 ps at FF; the router's rule check of
        the spliced DEF: 0 faults in the second round
 
