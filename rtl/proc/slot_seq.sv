@@ -9,6 +9,7 @@ module slot_seq
   input  logic       fill,
   input  logic       known,
   input  logic [2:0] offset_pending,
+  input  logic [2:0] offset_reload,     // first start after a core reset
 
   // read requests and read port
   output logic       request_coupled,   // loads cpl_rd_ at t-2
@@ -224,11 +225,19 @@ module slot_seq
   end
 
   // EFFECTIVE OFFSET
+  logic first_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset <= 3'd1;
-    end else if (start && apply) begin
-      offset <= offset_pending;
+      first_start <= 1'b1;
+    end else if (start) begin
+      first_start <= 1'b0;
+      if (first_start) begin
+        offset <= offset_reload;
+      end else if (apply) begin
+        offset <= offset_pending;
+      end
     end
   end
 

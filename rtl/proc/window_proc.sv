@@ -63,6 +63,7 @@ module window_proc #(
   logic               known_q;
   logic               decode_clk;
   logic [2:0]         offset_pending;
+  logic [2:0]         offset_reload;
 
   logic               request_coupled;
   logic [5:0]         request_row;
@@ -182,6 +183,7 @@ module window_proc #(
     .fill            (fill_q),
     .known           (known_q),
     .offset_pending  (offset_pending),
+    .offset_reload   (offset_reload),
     .request_coupled (request_coupled),
     .request_row     (request_row),
     .read_own        (read_own),
@@ -426,7 +428,8 @@ module window_proc #(
   /* verilator lint_off PINCONNECTEMPTY */
   ring_node u_ring (.ring_clk, .ring_rst_n(ring_rst_q), .ring_in_data(ring_in_data), .ring_in_valid(ring_in_valid),
                     .ring_out_data(ring_out_data), .ring_out_valid(ring_out_valid),
-                    .clk(clk), .rst_n(rst_q), .offset_pending(offset_pending[2:0]), .apply_captured());
+                    .clk(clk), .rst_n(rst_q), .offset_pending(offset_pending[2:0]),
+                    .offset_reload(offset_reload[2:0]), .apply_captured());
   /* verilator lint_on PINCONNECTEMPTY */
 
   // SCAN

@@ -9,6 +9,7 @@ module ring_node (
   input  logic       clk,
   input  logic       rst_n,             // synchronous, already synchronized
   output logic [2:0] offset_pending,    // clk domain
+  output logic [2:0] offset_reload,     // for the first step after a core reset
   output logic       apply_captured     // clk domain, one cycle at each capture
 );
 
@@ -79,7 +80,11 @@ module ring_node (
     .clk            (clk),
     .rst_n          (rst_n),
     .pending_values (offset_pending),
-    .apply_captured (apply_captured)
+    .reload_values  (offset_reload),
+    .apply_captured (apply_captured),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .reload_captured ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
 endmodule

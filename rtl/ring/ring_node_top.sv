@@ -13,7 +13,10 @@ module ring_node_top #(
   output logic [3:0]  scale_pending,         // clk domain
   output logic        start_pending,
   output logic        flush_pending,         // the captured apply carried a flush
+  output logic [3:0]  scale_reload,          // for the first step after a core reset
+  output logic        start_reload,
   output logic        apply_captured,        // one cycle at each capture
+  output logic        reload_captured,       // the capture is the reload after a core reset
   input  logic        status_flush_active,   // clk domain
   input  logic        status_last_error,
   input  logic [15:0] status_applied_block,
@@ -46,6 +49,7 @@ module ring_node_top #(
   logic        apply_issued;
   logic        apply_pending;
   logic        core_in_reset;
+  logic        flush_reload;
 
   logic        flush_active;
   logic        last_error;
@@ -126,8 +130,14 @@ module ring_node_top #(
     .clk            (clk),
     .rst_n          (rst_n),
     .pending_values ({flush_pending, start_pending, scale_pending}),
-    .apply_captured (apply_captured)
+    .reload_values  ({flush_reload, start_reload, scale_reload}),
+    .apply_captured (apply_captured),
+    .reload_captured (reload_captured)
   );
+
+  // A reload never starts a flush.
+  logic unused_flush_reload;
+  assign unused_flush_reload = flush_reload;
 
   // STATUS HANDSHAKE
   // With UNSAT_SEEN the flag rides as the held status's top bit; without it

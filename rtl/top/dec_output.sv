@@ -425,8 +425,10 @@ module dec_output
     end
   end
 
+  // Cleared from the incoming reset, one stage ahead of the logic behind it,
+  // so that no beat leaves at the edge after the logic has gone into reset.
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!rst_n) begin
       dec_valid <= 1'b0;
       dec_last <= 1'b0;
     end else if (out_free) begin

@@ -2,6 +2,7 @@
 module llr_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,    // one stage ahead of rst_n
   input  logic [159:0] llr_data,
   input  logic         llr_valid,
   input  logic         llr_last,
@@ -43,9 +44,11 @@ module llr_capture (
 
   // READY
   // The beat after the fourth of a column is refused for one cycle, because the
-  // assembled odd row of the column takes the buffer's write port then.
+  // assembled odd row of the column takes the buffer's write port then. The
+  // flag is cleared one stage ahead of the logic's reset, so that no beat is
+  // taken at the edge after the logic has gone into reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       llr_ready <= 1'b0;
     end else begin
       llr_ready <= !half_busy[fill_half] && !(take && count[1:0] == 2'd3);

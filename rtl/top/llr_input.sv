@@ -81,6 +81,7 @@ module llr_input
   llr_capture u_capture (
     .clk        (clk),
     .rst_n      (rst_q),
+    .port_rst_n (rst_n),
     .llr_data   (llr_data),
     .llr_valid  (llr_valid),
     .llr_last   (llr_last),

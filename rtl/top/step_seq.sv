@@ -124,7 +124,10 @@ module step_seq
   logic [3:0]  scale_pending;
   logic        start_pending;
   logic        flush_pending;
+  logic [3:0]  scale_reload;
+  logic        start_reload;
   logic        apply_captured;
+  logic        reload_captured;
   logic        flush_active;
   logic [15:0] applied_block;
 
@@ -142,7 +145,10 @@ module step_seq
     .scale_pending        (scale_pending),
     .start_pending        (start_pending),
     .flush_pending        (flush_pending),
+    .scale_reload         (scale_reload),
+    .start_reload         (start_reload),
     .apply_captured       (apply_captured),
+    .reload_captured      (reload_captured),
     .status_flush_active  (flush_active),
     .status_last_error    (last_error_pipe[1]),
     .status_applied_block (applied_block),
@@ -209,6 +215,7 @@ module step_seq
   logic       issue_erase;
   logic       issue_start;
   logic       issue_fill;
+  logic       flush_captured;
 
   assign hold_clear = !out_hold_request && !seq_hold && !hold_q;
   assign step_free = !seq_start && !start_q && ahead >= 9'(STEP_LEN);
@@ -219,6 +226,7 @@ module step_seq
   assign issue_start = issue_real || issue_erase;
   assign issue_fill = hold_clear && step_over && mode == MODE_DRAIN && out_idle;
   assign flush_active = flush_request || flushing;
+  assign flush_captured = apply_captured && !reload_captured && flush_pending && !flush_active;
 
   // INPUT BLOCKS
   // Blocks that were whole in the input stage when the flush was captured still
@@ -229,7 +237,7 @@ module step_seq
       flush_behind <= 2'd0;
     end else begin
       blocks_waiting <= blocks_waiting + 2'(in_block_done) - 2'(issue_real);
-      if (apply_captured && flush_pending && !flush_active) begin
+      if (flush_captured) begin
         flush_behind <= blocks_waiting - 2'(issue_real);
       end else if (issue_real && flush_behind != 2'd0) begin
         flush_behind <= flush_behind - 2'd1;
@@ -248,7 +256,7 @@ module step_seq
       erase_left <= 2'd0;
       fill_wait <= 7'd0;
     end else begin
-      if (apply_captured && flush_pending && !flush_active) begin
+      if (flush_captured) begin
         flush_request <= 1'b1;
       end
       case (mode)
@@ -290,9 +298,12 @@ module step_seq
 
   // CONFIGURATION
   // The first start after a core reset applies the values reloaded by every
-  // node after the reset. Any later capture is applied with the second start
-  // after it, by which every node has captured the same apply.
+  // node after the reset, whatever was captured since. Any other capture is
+  // applied with the second start after it, by which every node has captured
+  // the same apply. A reload that comes after the first start counts as an
+  // apply.
   logic first_step;
+  logic apply_taken;
   logic apply_due;
   logic apply_seen;
   logic apply_now;
@@ -301,6 +312,7 @@ module step_seq
   logic [15:0] block_number;
 
   assign apply_now = issue_start && (first_step || (apply_due && apply_seen));
+  assign apply_taken = apply_captured && !(reload_captured && first_step);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -315,17 +327,17 @@ module step_seq
       if (issue_start) begin
         first_step <= 1'b0;
       end
-      if (apply_captured) begin
+      if (apply_taken) begin
         apply_due <= 1'b1;
         apply_seen <= 1'b0;
-      end else if (apply_now) begin
+      end else if (apply_now && !first_step) begin
         apply_due <= 1'b0;
         apply_seen <= 1'b0;
       end else if (issue_start && apply_due) begin
         apply_seen <= 1'b1;
       end
       if (apply_now) begin
-        start_value <= start_pending;
+        start_value <= first_step ? start_reload : start_pending;
       end
       if (issue_real && (apply_now || apply_wait)) begin
         applied_block <= block_number;
@@ -373,7 +385,7 @@ module step_seq
       seq_in_real <= issue_real;
       seq_out_real <= issue_start && kind[3] == KIND_REAL;
       seq_out_erased <= issue_start && kind[4] == KIND_ERASED;
-      seq_scale <= scale_pending;
+      seq_scale <= first_step ? scale_reload : scale_pending;
     end
   end
 
