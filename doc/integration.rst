@@ -22,12 +22,13 @@ Clocks and resets
 Interfaces
 ----------
 
-- LLR bus on the west edge: inputs arrive 400 ps after the clock at the engine's
-  pins, and ``llr_ready`` must be taken by 450 ps. The capture registers sit at
-  the input stage's north-east corner so that the north-edge revision of the
-  demapper floorplan reaches them with port buffers and repeaters only.
-- Decoded bus on the east edge: outputs valid 450 ps after the clock,
-  ``dec_ready`` arriving by 400 ps.
+- LLR bus on the west edge, with 400 ps outside the engine for the inputs and
+  450 ps for ``llr_ready``, counted as under The two revisions below. The
+  capture registers sit at the input stage's north-east corner so that the
+  north-edge revision of the demapper floorplan reaches them with port buffers
+  and repeaters only.
+- Decoded bus on the east edge, with 450 ps outside the engine for the outputs
+  and 400 ps for ``dec_ready``.
 - Ring ports on the south edge, 4 ns budgets on ``ring_clk``. The ring passes
   through the engine in eight ``ring_clk`` cycles, so engines can be chained.
 - Scan: 19 chains, ``scan_en`` and ``test_mode`` high in shift. Chains 0 to 15

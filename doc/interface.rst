@@ -186,7 +186,10 @@ The top delays the ring input by three ``ring_clk`` cycles, as long as the
 synchronized ring reset takes to reach the nodes, so a byte in the first cycle
 after ``ring_rst_n`` rises is served. With one cycle in each of the five
 nodes, a byte leaves ``ring_out_data`` eight cycles after it entered.
-``ring_out_data`` keeps its last byte while ``ring_out_valid`` is low. A ring
+``ring_out_data`` keeps its last byte while ``ring_out_valid`` is low, and a
+ring reset sets it to 0. ``ring_out_valid`` is low from the fourth
+``ring_clk`` edge after ``ring_rst_n`` falls until the eighth after it rises,
+and bytes that entered in the four cycles before the fall are dropped. A ring
 reset restarts the byte count, also in the middle of a frame.
 
 .. list-table::
@@ -253,7 +256,8 @@ Blocks are numbered from 0 in arrival order since the last core reset. Reads
 of the ring registers ``SCALE``, ``START`` and ``OFFSET`` return the ring side
 value, which takes effect only after an apply. ``STATUS``, ``APPLIED_BLOCK``,
 ``BLOCK_COUNT`` and ``UNSAT_LAST`` come from the core through the status
-handshake and are at most about eight ring cycles old.
+handshake and are at most eight ``ring_clk`` cycles old when the read's low
+byte reaches the node.
 
 ``UNSAT_LAST`` counts the checks of the block whose ``unsat`` bit is set in
 its fourth iteration, that is, whose 15 posteriors as read in processor 3 have
@@ -267,10 +271,11 @@ writes made while it was held. A ``CONTROL`` write with the flush bit and
 without the apply bit does nothing. A flush request rides with the next apply
 that is issued, and held applies merge their flush requests. ``STATUS[1]``
 (apply pending) reads 1 from an apply until the core has acknowledged it, and
-from a ring reset until the defaults are acknowledged. The status registers
-are refreshed about every three ring cycles, and during a core reset
-``STATUS[3:2]``, ``APPLIED_BLOCK``, ``BLOCK_COUNT`` and ``UNSAT_LAST`` read 0
-from about three ring cycles after it starts.
+from a ring reset until the defaults are acknowledged. From the fall of
+``rst_n`` until the reload after the reset is acknowledged, it may read 1. The
+status registers are refreshed about every three ring cycles, and during a core
+reset ``STATUS[3:2]``, ``APPLIED_BLOCK``, ``BLOCK_COUNT`` and ``UNSAT_LAST``
+read 0 from at most four ``ring_clk`` cycles after ``rst_n`` falls.
 
 ``STATUS[4]`` (``unsat_seen``) is a sticky flag for the framer's firmware,
 which polls ``STATUS`` alone. It exists in the first metal revision,
@@ -281,18 +286,20 @@ processor 3 with at least one unsatisfied check since the last core reset,
 that is, once an update of ``UNSAT_LAST`` with a non-zero count has happened;
 later clean blocks leave it set, and only a core reset clears it. The flag is
 kept in the core on ``clk`` and comes through the status handshake as
-``STATUS[3]`` does: it is at most about eight ring cycles old, it reads 0
-during a core reset from about three ring cycles after the reset starts, and a
-ring reset clears only the ring side's copy, which reads the core's flag again
-once the status is refreshed.
+``STATUS[3]`` does, so it is at most eight ``ring_clk`` cycles old when the
+read's low byte reaches the node, and during a core reset it reads 0 from at
+most four ``ring_clk`` cycles after ``rst_n`` falls. A ring reset clears only
+the ring side's copy, which reads the core's flag again once the status is
+refreshed.
 
 The values of an apply take effect with the second step start after the core
 captured it, and a later capture restarts that count. The first step after a
-core reset takes the reloaded values. ``APPLIED_BLOCK`` is the number of the
-first real block that the input stage sends at or after the step that took
-the values. Blocks that are complete in the input buffer when a flush is
-captured still enter the window first, then the four erasure steps follow at
-once. A flush captured while one is active is ignored, but the values of its
+core reset takes the reloaded values. An apply at a processor node alone is
+captured there, and its values take effect with the next apply that the top
+node issues. ``APPLIED_BLOCK`` is the number of the first real block that
+the input stage sends at or after the step that took the values. Blocks that
+are complete in the input buffer when a flush is captured still enter the
+window first, then the four erasure steps follow at once. A flush captured while one is active is ignored, but the values of its
 apply are still taken.
 
 Requests that meet
@@ -316,7 +323,7 @@ Requests that meet
      - served. ``STATUS`` shows the core in reset, the status registers read
        their reset values, and an apply is captured after the reset ends.
    * - ring bytes during a ring reset
-     - dropped. The ring output is idle.
+     - dropped. ``ring_out_valid`` is low as given under Configuration ring.
    * - core reset with an apply pending
      - an apply that the core has not yet captured is captured after the reset
        if request and acknowledge still differ, and the reload after the reset

@@ -444,11 +444,12 @@ synchronously, because ASAP7's scan flip-flop has no asynchronous reset.
 A core reset alone clears the engine, drops the blocks in flight, fills the
 window with erasures, and reloads the configuration: each node's ring side sees
 the core reset through a synchronizer and issues an apply of its ring registers
-after it ends, which ``u_seq`` takes at the first step. A ring status bit shows
-that the core is in reset. A ring reset alone returns the ring registers to
-their defaults and issues an apply of them when it ends, which the core takes
-two steps later as after any apply. During a ring reset the ring output is
-idle.
+within eight ``ring_clk`` cycles after ``rst_n`` rises, which ``u_seq`` takes
+at the first step. A ring status bit shows that the core is in reset. A ring
+reset alone returns the ring registers to their defaults and issues an apply of
+them when it ends, which the core takes two steps later as after any apply. A
+core reset that ends while the ring is in reset leaves the defaults in use
+until the apply that ends the ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +467,10 @@ idle.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``llr_ready`` and ``dec_valid`` are low from the fifth ``clk`` edge after
-``rst_n`` falls until the engine leaves reset, five edges after it rises. The
-ring output is idle during a ring reset, and the ring input is delayed by the
+``rst_n`` falls until the engine leaves reset, five edges after it rises.
+``ring_out_valid`` is low from the fourth ``ring_clk`` edge after
+``ring_rst_n`` falls until the eighth after it rises, and bytes that entered in
+the four cycles before the fall are dropped. The ring input is delayed by the
 three cycles that the ring reset takes to reach the nodes, so a byte in the
 first ``ring_clk`` cycle after ``ring_rst_n`` rises is served.
 
