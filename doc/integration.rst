@@ -14,7 +14,9 @@ Clocks and resets
   that the top's Liberty view gives at its clock pin.
 - ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized
   inside. Hold ``rst_n`` low for at least 48 ``clk`` cycles and ``ring_rst_n``
-  for at least 4 ``ring_clk`` cycles, with the clocks running.
+  for at least 4 ``ring_clk`` cycles, with the clocks running. At power-up
+  both resets must be low together, so each must fall before the other rises,
+  in either order.
 - After a core reset the window holds erasures. To start a stream from a known
   zero state, write ``START`` = 1 and issue a flush with an apply (``CONTROL`` =
   3 at the top node) before the stream's first block.

@@ -413,10 +413,37 @@ as ``STATUS[3]`` is. The base configurations keep the 44-bit handshake, and
 there ``STATUS[4]`` reads 0. The RTL selects the revision's function with the
 define ``FEC_UNSAT_SEEN``.
 
-Because both handshakes compare levels rather than detect edges, a reset of
-either side alone leaves no request unanswered. A reset clears that side's
-levels, the other side sees a difference or none, and every difference is
-answered once the reset ends.
+A reset of either side must not replay an old snapshot, because the top
+node's snapshot also carries the flush request of its last apply. While the
+core is in reset, each node's core side sets its acknowledge level equal to
+the synchronized request level and captures nothing, so no request from before
+the reset is answered after it. Once the core reset has ended, the core side
+waits 63 ``clk`` cycles before it compares the levels again, so that a ring
+reset that overlaps the core reset at power-up reaches every node first. The
+ring side sees the core reset through its synchronizer and, once the reset has
+ended, issues a reload, which is an apply of its ring registers.
+
+The first capture after a core reset is the reload. The first step after a
+core reset takes the reloaded values, whatever the top node has captured
+since. A reload never starts a flush, and a flush requested while the core is
+in reset is dropped, because the reset fills the window with erasures. A
+reload that the top node captures only after the first step counts as an
+apply. This happens when a ring reset outlasts the core reset. Every other
+capture takes effect with the second step start after the top node's capture,
+as above, and a later capture restarts that count. An apply that the top node
+captures before the first step after a core reset therefore takes effect at
+the second step (block 1 when blocks follow back to back), while the first step
+uses the reloaded values. A processor node's capture starts no count of its
+own, so an apply at a processor node alone waits in that node's pending
+registers and takes effect with the next apply that the top node issues.
+
+A ring reset raises a flag (``ring_in_reset``) at its first ``ring_clk`` edge
+at the node and clears the request level one ring cycle later. The core side
+sees the flag through a synchronizer and, while it sees it, holds its
+acknowledge level at 0 and captures nothing. No capture is therefore made from
+the cleared level, and the apply of the defaults that the ring side holds
+through the reset is answered once the reset ends. The core takes it two steps
+later, as after any apply.
 
 Clocks, resets and modes
 ------------------------
@@ -437,19 +464,19 @@ Clocks, resets and modes
 ``rst_n`` is synchronized once in ``u_seq`` (``reset_sync``, two stages) and
 sent to every unit through a reset pipeline of two stages, which each unit
 registers once more at its edge. Every unit therefore leaves reset in the same
-cycle, five cycles after ``rst_n`` rises. ``ring_rst_n`` is synchronized once in
-the ring domain in ``u_seq`` and registered once at each node. Both resets act
-synchronously, because ASAP7's scan flip-flop has no asynchronous reset.
+cycle. ``ring_rst_n`` is synchronized once in the ring domain in ``u_seq`` and
+registered once at each node. Both resets act synchronously, because ASAP7's
+scan flip-flop has no asynchronous reset.
 
 A core reset alone clears the engine, drops the blocks in flight, fills the
 window with erasures, and reloads the configuration: each node's ring side sees
 the core reset through a synchronizer and issues an apply of its ring registers
-within eight ``ring_clk`` cycles after ``rst_n`` rises, which ``u_seq`` takes
-at the first step. A ring status bit shows that the core is in reset. A ring
-reset alone returns the ring registers to their defaults and issues an apply of
-them when it ends, which the core takes two steps later as after any apply. A
-core reset that ends while the ring is in reset leaves the defaults in use
-until the apply that ends the ring reset.
+(the reload) within eight ``ring_clk`` cycles after ``rst_n`` rises, which
+``u_seq`` takes at the first step. A ring status bit shows that the core is in
+reset. A ring reset alone returns the ring registers to their defaults and
+issues an apply of them when it ends, which the core takes two steps later as
+after any apply. A core reset that ends while the ring is in reset leaves the
+defaults in use until the apply that ends the ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -465,14 +492,23 @@ until the apply that ends the ring reset.
      - 4 ``ring_clk`` cycles, with ``ring_clk`` running
      - synchronizer (2 cycles) and the node registers (1 cycle)
 
-No port accepts a transfer while the logic behind it is in reset:
-``llr_ready`` and ``dec_valid`` are low from the fifth ``clk`` edge after
-``rst_n`` falls until the engine leaves reset, five edges after it rises.
-``ring_out_valid`` is low from the fourth ``ring_clk`` edge after
-``ring_rst_n`` falls until the eighth after it rises, and bytes that entered in
-the four cycles before the fall are dropped. The ring input is delayed by the
-three cycles that the ring reset takes to reach the nodes, so a byte in the
-first ``ring_clk`` cycle after ``ring_rst_n`` rises is served.
+At power-up both resets must be low together. Each must fall before the other
+rises, in either order, and each must stay low for at least its minimum time
+in the table above.
+
+No port accepts a transfer while the logic behind it is in reset. Counting the
+first ``clk`` edge after the pin changes as edge 1, ``llr_ready`` and
+``dec_valid`` are low from the fifth edge after ``rst_n`` falls, so no transfer
+happens at the sixth edge or later while the core is in reset. After ``rst_n``
+rises, the engine leaves reset at the fifth edge, ``llr_ready`` can be high
+from the fifth edge on, and the first beat can be taken at the sixth. Both
+flags are cleared from each unit's incoming reset, one stage ahead of the
+unit's own registered reset. ``ring_out_valid`` is low from the fourth
+``ring_clk`` edge after ``ring_rst_n`` falls until the eighth after it rises,
+and bytes that entered in the four cycles before the fall are dropped. The
+ring input is delayed by the three cycles that the ring reset takes to reach
+the nodes, so a byte in the first ``ring_clk`` cycle after ``ring_rst_n`` rises
+is served.
 
 The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1, both clocks at 10 ns). Scan is full scan with ASAP7's SDFH scan
