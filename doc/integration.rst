@@ -14,7 +14,9 @@ Clocks and resets
   that the top's Liberty view gives at its clock pin.
 - ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized
   inside. Hold ``rst_n`` low for at least 48 ``clk`` cycles and ``ring_rst_n``
-  for at least 4 ``ring_clk`` cycles, with the clocks running.
+  for at least 4 ``ring_clk`` cycles, with the clocks running. At power-up
+  both resets must be low together, so each must fall before the other rises,
+  in either order.
 - After a core reset the window holds erasures. To start a stream from a known
   zero state, write ``START`` = 1 and issue a flush with an apply (``CONTROL`` =
   3 at the top node) before the stream's first block.
@@ -22,12 +24,13 @@ Clocks and resets
 Interfaces
 ----------
 
-- LLR bus on the west edge: inputs arrive 400 ps after the clock at the engine's
-  pins, and ``llr_ready`` must be taken by 450 ps. The capture registers sit at
-  the input stage's north-east corner so that the north-edge revision of the
-  demapper floorplan reaches them with port buffers and repeaters only.
-- Decoded bus on the east edge: outputs valid 450 ps after the clock,
-  ``dec_ready`` arriving by 400 ps.
+- LLR bus on the west edge, with 400 ps outside the engine for the inputs and
+  450 ps for ``llr_ready``, counted as under The two revisions below. The
+  capture registers sit at the input stage's north-east corner so that the
+  north-edge revision of the demapper floorplan reaches them with port buffers
+  and repeaters only.
+- Decoded bus on the east edge, with 450 ps outside the engine for the outputs
+  and 400 ps for ``dec_ready``.
 - Ring ports on the south edge, 4 ns budgets on ``ring_clk``. The ring passes
   through the engine in eight ``ring_clk`` cycles, so engines can be chained.
 - Scan: 19 chains, ``scan_en`` and ``test_mode`` high in shift. Chains 0 to 15
