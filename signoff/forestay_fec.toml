@@ -97,11 +97,11 @@ reason = "outside pins, each synchronized once in its own domain by reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_seq.u_ring.u_apply.apply_ack", "u_seq.u_ring.u_apply.apply_req", "u_seq.u_ring.u_apply.in_reset", "u_seq.u_ring.u_status.status_ack", "u_seq.u_ring.u_status.status_req"]
-reason = "levels of the apply and status handshakes and the core's in-reset state, each through a sync_2ff"
+from = ["u_seq.u_ring.u_apply.apply_ack", "u_seq.u_ring.u_apply.apply_req", "u_seq.u_ring.u_apply.in_reset", "u_seq.u_ring.u_apply.ring_in_reset", "u_seq.u_ring.u_status.status_ack", "u_seq.u_ring.u_status.status_req"]
+reason = "levels of the apply and status handshakes and each side's in-reset state, each through a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_seq.u_ring.u_apply.snapshot", "u_seq.u_ring.u_status.held_status"]
-to = ["u_seq.u_ring.u_apply.pending_values", "u_seq.u_ring.u_status.ring_status"]
+to = ["u_seq.u_ring.u_apply.pending_values", "u_seq.u_ring.u_apply.reload_values", "u_seq.u_ring.u_status.ring_status"]
 reason = "held data of the two handshakes, stable while request and synchronized acknowledge differ and captured only then"

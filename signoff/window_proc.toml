@@ -98,13 +98,13 @@ reason = "the model proves over the slot table that no staging read meets a stat
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_apply.apply_ack", "u_ring.u_apply.apply_req", "u_ring.u_apply.in_reset"]
-reason = "levels of the apply handshake and the core's in-reset state, each through a sync_2ff"
+from = ["u_ring.u_apply.apply_ack", "u_ring.u_apply.apply_req", "u_ring.u_apply.in_reset", "u_ring.u_apply.ring_in_reset"]
+reason = "levels of the apply handshake and each side's in-reset state, each through a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_apply.snapshot"]
-to = ["u_ring.u_apply.pending_values"]
+to = ["u_ring.u_apply.pending_values", "u_ring.u_apply.reload_values"]
 reason = "the snapshot is held while the request and the synchronized acknowledge differ, and is captured only on that difference"
 
 [[allow]]

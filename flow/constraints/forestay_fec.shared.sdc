@@ -45,10 +45,10 @@ set synchronizers [get_pins {*u_apply.u_*_sync.meta*/D *u_status.u_*_sync.meta*/
 set_max_delay 1000 -ignore_clock_latency -from [all_clocks] -to $synchronizers
 set_false_path -hold -from [all_clocks] -to $synchronizers
 
-# The snapshot stays unchanged from two clk edges before the pending registers can take it
-# until the acknowledge returns, so a bound of one clk period leaves a period to spare.
+# The snapshot stays unchanged from two clk edges before the pending and reload registers can
+# take it until the acknowledge returns, so a bound of one clk period leaves a period to spare.
 set snapshot [get_cells {*u_apply.snapshot*}]
-set pending [get_pins {*u_apply.pending_values*/D}]
+set pending [get_pins {*u_apply.pending_values*/D *u_apply.reload_values*/D}]
 set_max_delay 1000 -ignore_clock_latency -from $snapshot -to $pending
 set_false_path -hold -from $snapshot -to $pending
 
