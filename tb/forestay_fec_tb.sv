@@ -290,11 +290,11 @@ module forestay_fec_tb;
       end
       core_high++;
     end
-    if (core_low >= 8) core_judging = 1'b1;
-    // The pin is synchronized in two stages, piped in two and registered at each unit,
-    // so the ports answer five cycles late, one cycle of slack is allowed on each side.
-    core_quiet = core_judging && ((!rst_n && core_low >= 8) ||
-                                  (rst_n && core_high <= core_lead && core_last_low >= 8));
+    // A sample shows the ports as the previous edge left them. Edge 1 is the first
+    // after a change of rst_n, so sample core_lead + 1 is the first after edge 5.
+    if (core_low > core_lead) core_judging = 1'b1;
+    core_quiet = core_judging && ((!rst_n && core_low > core_lead) ||
+                                  (rst_n && core_high <= core_lead && core_last_low > core_lead));
     if (!core_quiet) begin
       ready_error_shown = 1'b0;
       valid_error_shown = 1'b0;
@@ -302,13 +302,18 @@ module forestay_fec_tb;
 
     // reset behaviour of the ports
     if (core_quiet && llr_ready !== 1'b0 && !ready_error_shown) begin
-      fail("llr_ready is not low during a core reset");
+      if (!rst_n) fail($sformatf("llr_ready is %b after edge %0d of a core reset", llr_ready, core_low - 1));
+      else fail($sformatf("llr_ready is %b after edge %0d since rst_n rose", llr_ready, core_high - 1));
       ready_error_shown = 1'b1;
     end
     if (core_quiet && dec_valid !== 1'b0 && !valid_error_shown) begin
-      fail("dec_valid is not low during a core reset");
+      if (!rst_n) fail($sformatf("dec_valid is %b after edge %0d of a core reset", dec_valid, core_low - 1));
+      else fail($sformatf("dec_valid is %b after edge %0d since rst_n rose", dec_valid, core_high - 1));
       valid_error_shown = 1'b1;
     end
+    if (core_judging && rst_n && core_high == core_lead + 1 && core_last_low > core_lead && llr_ready !== 1'b1)
+      fail($sformatf("llr_ready is %b after edge %0d since rst_n rose, so the first beat is taken late",
+                     llr_ready, core_lead));
     if (core_judging && !core_quiet && rst_n) begin
       if ($isunknown(llr_ready)) fail("llr_ready is unknown");
       if ($isunknown(dec_valid)) fail("dec_valid is unknown");
@@ -1343,9 +1348,9 @@ module forestay_fec_tb;
     end
     $display("[%0.2f ns] test-mode reset: llr_ready low at sample %0d of the reset, high at sample %0d after it",
              $realtime, low_at, high_at);
-    if (low_at != 5 || high_at != 5)
-      fail($sformatf("in test mode llr_ready fell at sample %0d and rose at sample %0d, expected 5 and 5",
-                     low_at, high_at));
+    if (low_at != core_lead + 1 || high_at != core_lead + 1)
+      fail($sformatf("in test mode llr_ready fell at sample %0d and rose at sample %0d, expected %0d and %0d",
+                     low_at, high_at, core_lead + 1, core_lead + 1));
     @(negedge clk);
     test_mode = 1'b0;
     core_lead = 5;
