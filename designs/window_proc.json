@@ -72,18 +72,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=mixed",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure",
       "+test=stall",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
       "+test=config",
       "+test=flush",
-      "+test=flush +start=0",
       "+test=ring +gain=12",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_flush",
+      "+test=first_apply +power_up=ring_first +verilator+rand+reset+2",
+      "+test=power_up +power_up=core_first +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_proc0"

@@ -87,10 +87,14 @@ module forestay_fec_tb;
     return int'(prng() % limit);
   endfunction
 
+  function automatic void reseed(int value);
+    prng_state = 32'h9E3779B9 ^ (32'(value) * 32'h01000193);
+    if (prng_state == 0) prng_state = 32'h2545F491;
+  endfunction
+
   // RUN OPTIONS
   string test_name = "mixed";
   int    seed = 1;
-  int    start_flag = 1;
   real   clk_period = 1.0;
   real   ring_period = 10.0;
   real   ring_phase = 3.3;
@@ -104,10 +108,8 @@ module forestay_fec_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("start=%d", start_flag));
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
-    prng_state = 32'h9E3779B9 ^ (32'(seed) * 32'h01000193);
-    if (prng_state == 0) prng_state = 32'h2545F491;
+    reseed(seed);
     forever begin
       #(clk_period / 2.0 - 0.01) clk_probe = 1'b1;
       #0.01 clk = 1'b1;
@@ -409,6 +411,31 @@ module forestay_fec_tb;
     end
   end
 
+  // POWER-UP
+  // Both resets are low from the start, or with +power_up at their minimum length in
+  // the order given, each falling before the other rises.
+  string power_up = "";
+
+  initial begin
+    if ($value$plusargs("power_up=%s", power_up)) begin
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      core_reset_left = 0;
+      ring_reset_left = 0;
+      case (power_up)
+        "core_first": begin
+          #3.5 core_reset_left = 48;  // rst_n low from 4 to 52 ns
+          #24.3 ring_reset_left = 4;  // ring_rst_n low from 28.3 to 68.3 ns
+        end
+        "ring_first": begin
+          #7.8 ring_reset_left = 4;   // ring_rst_n low from 8.3 to 48.3 ns
+          #18.0 core_reset_left = 48; // rst_n low from 26 to 74 ns
+        end
+        default: fatal($sformatf("unknown power-up order %s", power_up));
+      endcase
+    end
+  end
+
   // RING STATE
   int  ring_low = 0;
   int  ring_high = 0;
@@ -474,7 +501,7 @@ module forestay_fec_tb;
       end
       ring_high++;
     end
-    if (ring_low >= 6) ring_judging = 1'b1;
+    if (ring_rst_n && ring_last_low >= 4) ring_judging = 1'b1;
     // Synchronizer, node register and the flops behind it: four cycles, less one of slack.
     ring_quiet = ring_judging && ((!ring_rst_n && ring_low >= 6) ||
                                   (ring_rst_n && ring_high <= 3 && ring_last_low >= 4));
@@ -841,6 +868,44 @@ module forestay_fec_tb;
   task automatic power_on();
     while (core_resets_done == 0 || ring_resets_done == 0) @(posedge clk_probe);
     wait_ring_cycles(30);
+    if (power_up != "") begin
+      expect_no_flush(8, "STATUS after the power-up");
+      expect_defaults();
+    end
+  endtask
+
+  // A flush that a reset starts by mistake is active for about a microsecond.
+  task automatic expect_no_flush(int reads, string what);
+    repeat (reads) begin
+      reg_expect(0, RegStatus, 16'h0000, StatusMask, what);
+      wait_ring_cycles(4);
+    end
+  endtask
+
+  task automatic expect_defaults();
+    reg_expect(0, RegScale, 16'h0008, 16'hFFFF, "SCALE");
+    reg_expect(0, RegStart, 16'h0000, 16'hFFFF, "START");
+    for (int node = 1; node < RingNodes; node++) reg_expect(node, RegOffset, 16'h0001, 16'hFFFF, "OFFSET");
+  endtask
+
+  // Both resets at their minimum length unless ring_cycles is longer, the second
+  // falling 15 to 35 ns after the first and while it is still low.
+  task automatic both_resets(bit core_first, int ring_cycles, bit restart);
+    int done_core;
+    int done_ring;
+    done_core = core_resets_done;
+    done_ring = ring_resets_done;
+    if (core_first) begin
+      core_reset_start(48, restart);
+      wait_cycles(20);
+      ring_reset_start(ring_cycles);
+    end else begin
+      ring_reset_start(ring_cycles);
+      wait_cycles(15);
+      core_reset_start(48, restart);
+    end
+    while (core_resets_done == done_core || ring_resets_done == done_ring) @(posedge clk_probe);
+    wait_ring_cycles(4);
   endtask
 
   // TRAFFIC
@@ -930,13 +995,19 @@ module forestay_fec_tb;
     llr_flip_beats.push_back(9 * BeatsIn);
     llr_flip_beats.push_back(9 * BeatsIn + 79);
     power_on();
-    backpressure = 1'b1;
-    start_stream(blocks_in, 30);
-    wait_all_out(stream_limit(blocks_in) * 4);
-    backpressure = 1'b0;
-    ready_pct = 100;
-    wait_cycles(400);
-    check_counters(1'b1);
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        core_reset(48, 1'b0);
+        reseed(seed + round);
+      end
+      backpressure = 1'b1;
+      start_stream(blocks_in, 30);
+      wait_all_out(stream_limit(blocks_in) * 4);
+      backpressure = 1'b0;
+      ready_pct = 100;
+      wait_cycles(400);
+      check_counters(1'b1);
+    end
     settle_and_finish();
   endtask
 
@@ -965,6 +1036,7 @@ module forestay_fec_tb;
     load_case("mixed");
     load_expected("dec.hex", "unsat.hex");
     power_on();
+    apply_at_top_only();
     start_stream(blocks_in, 0);
     stall_at(3 * BeatsOut + 17, 250, 1'b0);
     stall_at(8 * BeatsOut, 420, 1'b0);
@@ -1219,17 +1291,29 @@ module forestay_fec_tb;
     flushed_blocks = core_in_beats / BeatsIn;
   endtask
 
+  // The erased refill comes first and flushes during a hold, then the refill of known
+  // zeros, after both resets, flushes in a running stream.
   task automatic test_flush();
-    bit flush_held;
-    // The run with an erased refill flushes during a hold unless told otherwise.
-    if (!$value$plusargs("flush_held=%d", flush_held)) flush_held = start_flag == 0;
     load_case("flush");
-    if (start_flag != 0) load_expected("dec.hex", "unsat.hex");
-    else load_expected("dec_erased.hex", "unsat_erased.hex");
     if (blocks_in != 16 || blocks_out != 16) fatal("the flush case must hold 16 blocks in and out");
+    load_expected("dec_erased.hex", "unsat_erased.hex");
     power_on();
-    if (start_flag != 0) reg_write(0, RegStart, 16'h0001);
-    reg_expect(0, RegStart, 16'(start_flag != 0), 16'hFFFF, "START");
+    flush_round(1'b0, 1'b1);
+    wait_cycles(500);
+    if (out_beats != blocks_out * BeatsOut)
+      fail($sformatf("%0d output beats, expected %0d", out_beats, blocks_out * BeatsOut));
+
+    ring_reset(4);
+    core_reset(48, 1'b0);
+    load_expected("dec.hex", "unsat.hex");
+    flush_round(1'b1, 1'b0);
+    clean_after_reset();
+    settle_and_finish();
+  endtask
+
+  task automatic flush_round(bit start, bit flush_held);
+    if (start) reg_write(0, RegStart, 16'h0001);
+    reg_expect(0, RegStart, 16'(start), 16'hFFFF, "START");
 
     start_stream(8, 0);
     if (flush_held) begin
@@ -1269,8 +1353,6 @@ module forestay_fec_tb;
     // the flush ends once the refill is done
     wait_flush_end();
     check_counters(1'b0);
-    if (start_flag != 0) clean_after_reset();
-    settle_and_finish();
   endtask
 
   // The flag of the flush stream must survive a ring reset and be cleared by a core
@@ -1477,6 +1559,205 @@ module forestay_fec_tb;
     reg_expect(0, RegUnsatLast, 16'h0000, 16'hFFFF, "UNSAT_LAST");
   endtask
 
+  // TEST: RESETS AFTER A FLUSH
+  // Each stretch between core resets has a case of its own. Counted from the last ring
+  // reset, with the reload after a core reset as one, the top node has issued an odd
+  // number of applies before the first ring reset and the first core reset, and an
+  // even number before the second of each.
+  task automatic write_alternate();
+    reg_write(0, RegScale, 16'h0006);
+    reg_write(0, RegStart, 16'h0001);
+    reg_write_all(RegOffset, 16'h0002);
+  endtask
+
+  task automatic flush_now(int blocks_after);
+    wait_flush_active();
+    wait_out_beats(blocks_after * BeatsOut, stream_limit(4));
+    wait_flush_end();
+  endtask
+
+  task automatic ring_reset_idle(int applied_from);
+    int blocks;
+    blocks = out_beats / BeatsOut;
+    ring_reset(4);
+    expect_no_flush(12, "STATUS after a ring reset");
+    expect_defaults();
+    if (out_beats != blocks * BeatsOut)
+      fail($sformatf("%0d output beats after a ring reset with the stream idle, expected %0d", out_beats,
+                     blocks * BeatsOut));
+
+    // the defaults take effect with the second step after the reset
+    llr_stop += 6 * BeatsIn;
+    wait_out_beats((blocks + 6) * BeatsOut, stream_limit(6));
+    reg_expect(0, RegAppliedBlock, 16'(applied_from), 16'hFFFF, "APPLIED_BLOCK after a ring reset");
+  endtask
+
+  // The stream is cut in the middle of its next block, and goes on with a new case
+  // from a block boundary.
+  task automatic core_reset_in_block(string next_case, int blocks);
+    llr_stop = llr_next / BeatsIn * BeatsIn + BeatsIn;
+    wait_in_beats(llr_stop - BeatsIn / 2, stream_limit(1));
+    core_reset_start(48, 1'b0);
+    load_case(next_case);
+    load_expected("dec.hex", "unsat.hex");
+    core_reset_wait();
+    start_stream(blocks, 0);
+    expect_no_flush(12, "STATUS after a core reset");
+  endtask
+
+  task automatic test_reset_flush();
+    load_case("reset_flush_a");
+    load_expected("dec.hex", "unsat.hex");
+    power_on();
+
+    // ring reset, odd
+    write_alternate();
+    apply_all();
+    reg_write(0, RegControl, 16'h0003);
+    flush_now(0);
+    start_stream(6, 0);
+    wait_out_beats(2 * BeatsOut, stream_limit(6));
+    ring_reset_idle(7);
+
+    // ring reset, even
+    write_alternate();
+    reg_write_all(RegControl, 16'h0003);
+    flush_now(12);
+    llr_stop = 18 * BeatsIn;
+    wait_out_beats(14 * BeatsOut, stream_limit(6));
+    ring_reset_idle(19);
+
+    // core reset, odd
+    write_alternate();
+    apply_all();
+    reg_write(0, RegControl, 16'h0003);
+    flush_now(24);
+    llr_stop = 30 * BeatsIn;
+    wait_out_beats(26 * BeatsOut, stream_limit(6));
+    check_counters(1'b0);
+    core_reset_in_block("reset_flush_b", 6);
+    wait_out_beats(2 * BeatsOut, stream_limit(6));
+
+    // core reset, even
+    apply_all();
+    reg_write(0, RegControl, 16'h0003);
+    flush_now(6);
+    llr_stop = 12 * BeatsIn;
+    wait_out_beats(8 * BeatsOut, stream_limit(6));
+    check_counters(1'b0);
+    core_reset_in_block("reset_flush_c", 8);
+    wait_all_out(stream_limit(8));
+    wait_cycles(400);
+    check_counters(1'b0);
+    settle_and_finish();
+  endtask
+
+  // TEST: APPLY BEFORE THE FIRST STEP
+  task automatic wait_applied();
+    logic [15:0] value;
+    int tries;
+    for (int node = 0; node < RingNodes; node++) begin
+      tries = 0;
+      do begin
+        reg_read(node, RegStatus, value);
+        tries++;
+        if (tries > 20) fatal($sformatf("node %0d still shows an apply pending", node));
+      end while (value[1]);
+    end
+  endtask
+
+  task automatic stream_applied(int expected_block);
+    start_stream(blocks_in, 0);
+    wait_all_out(stream_limit(blocks_in));
+    wait_cycles(400);
+    check_counters(1'b0);
+    reg_expect(0, RegAppliedBlock, 16'(expected_block), 16'hFFFF, "APPLIED_BLOCK");
+  endtask
+
+  // Case A applies while the engine is idle, after the power-up and after a core
+  // reset. In case B the top node captures the apply just before block 0 is whole and
+  // the processors, one to four ring cycles later, around the first step start.
+  task automatic test_first_apply();
+    int id;
+    int block;
+    real header_time;
+    load_case("first_apply");
+    load_expected("dec_power.hex", "unsat_power.hex");
+    power_on();
+    reg_write(0, RegScale, 16'h0003);
+    apply_all();
+    wait_applied();
+    stream_applied(1);
+
+    core_reset(48, 1'b0);
+    load_expected("dec_core.hex", "unsat_core.hex");
+    reg_write(0, RegScale, 16'h0006);
+    apply_all();
+    wait_applied();
+    stream_applied(1);
+
+    for (int delay = 60; delay <= 100; delay += 8) begin
+      reg_write_all(RegOffset, 16'h0002);
+      core_reset(48, 1'b0);
+      expected_known = 1'b0;
+      wait_cycles(300);
+      reg_write_all(RegOffset, 16'h0006);
+      start_stream(blocks_in, 0);
+      llr_stop = BeatsIn - 1;
+      wait_in_beats(BeatsIn - 1, 1000);
+      id = ring_post(header(OpWriteAll, 0, RegControl), 16'h0001);
+      ring_wait_in(id);
+      header_time = ring_in_time[id % RingSlots] - 2.0 * ring_period;
+      while ($realtime < header_time + delay * clk_period) @(posedge clk_probe);
+      llr_stop = blocks_in * BeatsIn;
+      wait_all_out(stream_limit(blocks_in));
+      wait_cycles(400);
+      read_applied_block(block);
+      if (block < 1 || block > 2) begin
+        fail($sformatf("APPLIED_BLOCK %0d with the last beat of block 0 %0d cycles after the apply's header",
+                       block, delay));
+        block = 1;
+      end
+      load_expected($sformatf("dec_k%0d.hex", block), $sformatf("unsat_k%0d.hex", block));
+      check_counters(1'b0);
+    end
+    settle_and_finish();
+  endtask
+
+  // TEST: POWER-UP
+  // After the power-up of the run, the top node's last apply carries a flush, START 1
+  // and scale 6 and is the third since its ring reset, so the core leaves each reset
+  // below with a request level that differs from its acknowledge. The first round is
+  // core first, the second ring first, the third core first with a ring reset that
+  // lasts beyond the first steps.
+  task automatic test_power_up();
+    load_case("mixed");
+    load_expected("dec.hex", "unsat.hex");
+    blocks_out = 4;
+    power_on();
+    start_stream(8, 0);
+    wait_all_out(stream_limit(8));
+    wait_cycles(400);
+    check_counters(1'b0);
+
+    for (int round = 0; round < 3; round++) begin
+      core_reset(48, 1'b0);
+      ring_reset(4);
+      write_alternate();
+      reg_write(0, RegControl, 16'h0001);
+      reg_write(0, RegControl, 16'h0003);
+      flush_now(0);
+      llr_stop = 8 * BeatsIn;
+      both_resets(round != 1, round == 2 ? 60 : 4, 1'b1);
+      expect_no_flush(12, "STATUS after both resets");
+      expect_defaults();
+      wait_all_out(stream_limit(8));
+      wait_cycles(400);
+      check_counters(1'b0);
+    end
+    settle_and_finish();
+  endtask
+
   // WATCHDOG
   initial begin
     #100000;
@@ -1498,6 +1779,9 @@ module forestay_fec_tb;
       "config":      test_config();
       "flush":       test_flush();
       "ring":        test_ring();
+      "reset_flush": test_reset_flush();
+      "first_apply": test_first_apply();
+      "power_up":    test_power_up();
       default:       fatal($sformatf("unknown test %s", test_name));
     endcase
   end
