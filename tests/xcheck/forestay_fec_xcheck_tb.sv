@@ -61,27 +61,76 @@ module forestay_fec_xcheck_tb;
   end
 
   // RESETS
-  // Both are low from time 0 for exactly their minimum length. +core_reset=N
-  // shortens the core reset, and 0 leaves it out: the bad inputs on which the
-  // check must fail.
-  int core_reset_cycles = MinCoreReset;
-  int core_edges = 0;
-  int ring_edges = 0;
-  bit core_checked = 1'b0;
-  bit ring_checked = 1'b0;
+  // Both are low from time 0 for exactly their minimum length. With +power_up both
+  // are high at first and fall in the order given, overlapping, as at a power-up
+  // (core_first: rst_n low from 4.2 to 52.2 ns, ring_rst_n from 26.2 to 66.2 ns).
+  // +core_reset=N shortens the core reset, and 0 leaves it out: the bad inputs on
+  // which the check must fail.
+  int      core_reset_cycles = MinCoreReset;
+  string   power_up = "";
+  realtime core_fall = 0.0;
+  realtime ring_fall = 0.0;
+  int      core_edges = 0;
+  int      ring_edges = 0;
+  bit      core_checked = 1'b0;
+  bit      ring_checked = 1'b0;
+  bit      core_released = 1'b0;
+  bit      ring_released = 1'b0;
+
+  initial begin
+    void'($value$plusargs("core_reset=%d", core_reset_cycles));
+    void'($value$plusargs("power_up=%s", power_up));
+    case (power_up)
+      "": ;
+      "core_first": begin
+        core_fall = 4.2;
+        ring_fall = 26.2;
+      end
+      "ring_first": begin
+        ring_fall = 4.2;
+        core_fall = 26.2;
+      end
+      default: $fatal(1, "XCHECK FAIL: unknown power-up order %s", power_up);
+    endcase
+  end
+
+  initial begin
+    #0;
+    if (power_up != "") begin
+      rst_n = 1'b1;
+      if (core_reset_cycles > 0) begin
+        #(core_fall) rst_n = 1'b0;
+        #(core_reset_cycles * 1.0) rst_n = 1'b1;
+      end
+      core_released = 1'b1;
+    end
+  end
+
+  initial begin
+    #0;
+    if (power_up != "") begin
+      ring_rst_n = 1'b1;
+      #(ring_fall) ring_rst_n = 1'b0;
+      #(RingResetCycles * 10.0) ring_rst_n = 1'b1;
+      ring_released = 1'b1;
+    end
+  end
 
   always @(negedge clk) begin
-    core_edges++;
-    if (core_edges == core_reset_cycles) rst_n = 1'b1;
+    if ($realtime > core_fall) core_edges++;
+    if (power_up == "" && core_edges == core_reset_cycles) rst_n = 1'b1;
+    if (power_up == "" && core_edges >= core_reset_cycles) core_released = 1'b1;
   end
 
   always @(negedge ring_clk) begin
-    ring_edges++;
-    if (ring_edges == RingResetCycles) ring_rst_n = 1'b1;
+    if ($realtime > ring_fall) ring_edges++;
+    if (power_up == "" && ring_edges == RingResetCycles) ring_rst_n = 1'b1;
+    if (power_up == "" && ring_edges >= RingResetCycles) ring_released = 1'b1;
   end
 
-  // The core ports are defined from the fifth clk edge of the reset, the ring
-  // output from the fourth ring_clk edge, and both are checked from a little later.
+  // The core ports are defined from the fifth clk edge after rst_n falls, the ring
+  // output from the fourth ring_clk edge after ring_rst_n falls, and both are
+  // checked from a little later.
   always @(posedge clk) begin
     if (core_edges >= 6) core_checked = 1'b1;
   end
@@ -151,10 +200,10 @@ module forestay_fec_xcheck_tb;
   endtask
 
   initial begin
-    void'($value$plusargs("core_reset=%d", core_reset_cycles));
+    #0;
     if (core_reset_cycles == 0) rst_n = 1'b1;
     $readmemh("tests/cases/mixed/llr.hex", llr_mem);
-    wait (rst_n && ring_rst_n);
+    wait (core_released && ring_released);
     repeat (IdleCycles) @(posedge clk);
 
     // status read of the top node and an apply of the defaults everywhere
