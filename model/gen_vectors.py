@@ -51,6 +51,8 @@ with the reloaded scale 6 and offset 2 and flushes after block 5, and ``_c``
 decodes 8 blocks with the same values. In ``first_apply`` block 1 is the first
 with new values: ``dec_power`` changes scale 8 to 3 and ``dec_core`` scale 3 to 6,
 both with offset 1, and ``dec_k<k>`` changes offset 2 to 6 at scale 6 from block k.
+``processor_apply`` decodes 12 blocks with scale 6 and offset 2, and offset 6 from
+block 10 on.
 """
 
 
@@ -146,6 +148,13 @@ def write_first_apply(table, folder):
     summary("first_apply", blocks, outs)
 
 
+def write_processor_apply(table, folder):
+    blocks, llrs = stream(909, [CONFIG_LEVEL] * 12)
+    outs = decode_script(table, ALTERNATE, switched(llrs, 10, (6, 6)))
+    write_case(folder, llrs, outs)
+    summary("processor_apply", blocks, outs)
+
+
 def llr_lines(llr):
     lines = []
     for beat in range(80):
@@ -194,7 +203,7 @@ def main():
     table = slot_table.load(args.package)
 
     for name in ("mixed", "workload", "config", "config_back", "flush", "gain", "clean", "reset_flush_a",
-                 "reset_flush_b", "reset_flush_c", "first_apply"):
+                 "reset_flush_b", "reset_flush_c", "first_apply", "processor_apply"):
         shutil.rmtree(os.path.join(args.out, name), ignore_errors=True)
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "README.rst"), "w") as f:
@@ -242,6 +251,7 @@ def main():
 
     write_reset_flush(table, os.path.join(args.out, "reset_flush"))
     write_first_apply(table, os.path.join(args.out, "first_apply"))
+    write_processor_apply(table, os.path.join(args.out, "processor_apply"))
 
 
 if __name__ == "__main__":
