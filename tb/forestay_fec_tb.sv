@@ -1676,7 +1676,9 @@ module forestay_fec_tb;
 
   // Case A applies while the engine is idle, after the power-up and after a core
   // reset. In case B the top node captures the apply just before block 0 is whole and
-  // the processors, one to four ring cycles later, around the first step start.
+  // the processors, one to four ring cycles later, around the first step start. In
+  // case C only the processors apply before the first step, and their values wait
+  // for an apply of the top node.
   task automatic test_first_apply();
     int id;
     int block;
@@ -1721,6 +1723,22 @@ module forestay_fec_tb;
       load_expected($sformatf("dec_k%0d.hex", block), $sformatf("unsat_k%0d.hex", block));
       check_counters(1'b0);
     end
+
+    reg_write_all(RegOffset, 16'h0002);
+    core_reset(48, 1'b0);
+    load_case("processor_apply");
+    load_expected("dec.hex", "unsat.hex");
+    reg_write_all(RegOffset, 16'h0006);
+    for (int node = 1; node < RingNodes; node++) reg_write(node, RegControl, 16'h0001);
+    wait_applied();
+    start_stream(9, 0);
+    wait_out_beats(5 * BeatsOut, stream_limit(9));
+    reg_write(0, RegControl, 16'h0001);
+    llr_stop = blocks_in * BeatsIn;
+    wait_all_out(stream_limit(3));
+    wait_cycles(400);
+    check_counters(1'b0);
+    reg_expect(0, RegAppliedBlock, 16'h000a, 16'hFFFF, "APPLIED_BLOCK");
     settle_and_finish();
   endtask
 
