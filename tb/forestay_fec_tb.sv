@@ -1593,14 +1593,20 @@ module forestay_fec_tb;
   endtask
 
   // The stream is cut in the middle of its next block, and goes on with a new case
-  // from a block boundary.
-  task automatic core_reset_in_block(string next_case, int blocks);
+  // from a block boundary. A flush requested during the reset is dropped, and its
+  // frame is sent well inside a longer reset.
+  task automatic core_reset_in_block(string next_case, int blocks, bit flush_in_reset);
     llr_stop = llr_next / BeatsIn * BeatsIn + BeatsIn;
     wait_in_beats(llr_stop - BeatsIn / 2, stream_limit(1));
-    core_reset_start(48, 1'b0);
+    core_reset_start(flush_in_reset ? 300 : 48, 1'b0);
     load_case(next_case);
     load_expected("dec.hex", "unsat.hex");
+    if (flush_in_reset) begin
+      wait_ring_cycles(3);
+      reg_write(0, RegControl, 16'h0003);
+    end
     core_reset_wait();
+    flush_posted = 1'b0;
     start_stream(blocks, 0);
     expect_no_flush(12, "STATUS after a core reset");
   endtask
@@ -1635,17 +1641,17 @@ module forestay_fec_tb;
     llr_stop = 30 * BeatsIn;
     wait_out_beats(26 * BeatsOut, stream_limit(6));
     check_counters(1'b0);
-    core_reset_in_block("reset_flush_b", 6);
+    core_reset_in_block("reset_flush_b", 6, 1'b0);
     wait_out_beats(2 * BeatsOut, stream_limit(6));
 
-    // core reset, even
+    // core reset, even, with a flush requested during it
     apply_all();
     reg_write(0, RegControl, 16'h0003);
     flush_now(6);
     llr_stop = 12 * BeatsIn;
     wait_out_beats(8 * BeatsOut, stream_limit(6));
     check_counters(1'b0);
-    core_reset_in_block("reset_flush_c", 8);
+    core_reset_in_block("reset_flush_c", 8, 1'b1);
     wait_all_out(stream_limit(8));
     wait_cycles(400);
     check_counters(1'b0);
