@@ -8,6 +8,7 @@ include flow/common/layout.mk
 include eco/eco.mk
 include eco/a1.mk
 include tools/a1.mk
+include tools/xcheck.mk
 include flow/common/spares.mk
 include flow/common/hierarchy.mk
 include flow/common/handoff.mk
@@ -71,7 +72,7 @@ landing-checks-fail: $(BUILD)/window_proc/global_place/window_proc.odb flow/comm
 # check and the scan shift through the partition's chains. The top's floorplan, feed
 # point and scan checks need the routed partition and run with the sign-off.
 ci: model-check bench mutants synth-forestay_fec window_proc-global-place landing-checks-fail \
-    equiv-window_proc-placed early check-floorplan-window_proc check-floorplan-fails xcheck xcheck-fails \
+    equiv-window_proc-placed early check-floorplan-window_proc check-floorplan-fails xcheck xcheck-orders xcheck-fails \
     scan-shift-window_proc
 	@echo "ci: every landing check passed"
 
@@ -99,6 +100,7 @@ signoff-forestay_fec_a1: forestay_fec_a1-final
 own-checks:
 	$(MAKE) -k flat-timing flat-timing-north flat-timing-a1 flat-timing-fails utilization vt-share check-floorplan \
 	  feeds-check xcheck scan-shift-window_proc scan-shift-forestay_fec scan-shift-forestay_fec_a1 xcheck-final xcheck-a1 \
+	  xcheck-final-orders xcheck-a1-orders \
 	  eco-count eco-count-fails hold-count hold-count-fails spare-check spare-check-fails a1-wiring-fails SCAN_STAGE=final
 
 # Each part runs even when one before it fails, and the target fails at the end
