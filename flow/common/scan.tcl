@@ -478,6 +478,17 @@ proc split_wide_net {net buffer_name span_limit} {
   return $added
 }
 
+# The net into the root buffers reaches all four quarters. The repair gives it
+# a load buffer at its driver, which can leave the far roots' inputs over the
+# slew limit, so it is split in halves like the tree's wide nets.
+proc split_scan_root_input {net_name buffer_name span_limit} {
+  set block [ord::get_db_block]
+  set root [$block findInst "${net_name}_root_0"]
+  set net [[$root findITerm A] getNet]
+  set added [split_wide_net $net $buffer_name $span_limit]
+  puts "scan: $added buffers split the net into the $net_name root buffers"
+}
+
 proc split_scan_spans {net_name buffer_name span_limit} {
   set block [ord::get_db_block]
   set nets {}

@@ -340,6 +340,7 @@ hold_spares 1
 # PORT BUFFERS
 buffer_logic_inputs $port_buffer {clk ring_clk}
 split_scan_root $scan_enable $scan_root_buffer
+split_scan_root_input $scan_enable $scan_span_buffer $scan_span_limit
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, which exists only now.

@@ -74,6 +74,8 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 36
 set scan_root_buffer BUFx12_ASAP7_75t_L
+set scan_span_buffer BUFx8_ASAP7_75t_L
+set scan_span_limit 100
 
 # PLACEMENT
 set place_density 0.62
