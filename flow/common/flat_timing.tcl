@@ -62,7 +62,7 @@ foreach instance $partitions {
   set_max_delay 1000 -ignore_clock_latency -from [all_clocks] -to $synchronizers
   set_false_path -hold -from [all_clocks] -to $synchronizers
   set snapshot [get_cells $prefix/*u_apply.snapshot*]
-  set pending [get_pins $prefix/*u_apply.pending_values*/D]
+  set pending [get_pins [list $prefix/*u_apply.pending_values*/D $prefix/*u_apply.reload_values*/D]]
   set_max_delay 1000 -ignore_clock_latency -from $snapshot -to $pending
   set_false_path -hold -from $snapshot -to $pending
 }
