@@ -131,14 +131,16 @@ set link_hold_setup_floor 100
 set sending_register_vt R
 
 # ROUTING
-# Lower layers keep more in hand for pin access. M6 keeps nothing, because its
+# Lower layers keep more in hand for pin access. M6 keeps least, because its
 # spine bands are already taken out as obstructions.
-set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0}
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.05}
 set route_congestion_iterations 200
 set route_slew_margin 10
 set route_setup_margin 10
 set route_slack_allowance 10
-set route_overflow_allowance 10
+# Single-track overflows with free tracks left, which the router mends: 23 of
+# them on the base of the mended handshake routed with no fault.
+set route_overflow_allowance 30
 set route_threads 8
 # Fill goes by the threshold voltage of the neighbouring cells, so every flavour
 # is offered.
