@@ -908,6 +908,31 @@ module forestay_fec_tb;
     wait_ring_cycles(4);
   endtask
 
+  // A core reset of 48 cycles, then a ring reset whose pin falls ring_delay ns after
+  // rst_n rises. The core reset starts at the first clk cycle that puts the fall on
+  // a falling ring_clk edge.
+  task automatic ring_reset_after_core(real ring_delay, int ring_cycles, bit restart);
+    real start;
+    real fall;
+    real phase;
+    int  done_ring;
+    done_ring = ring_resets_done;
+    forever begin
+      @(posedge clk_probe);
+      start = $realtime + 0.01 + clk_period / 2.0;
+      fall = start + 48 * clk_period + ring_delay;
+      phase = fall - ring_phase - ring_period / 2.0;
+      phase = phase - ring_period * $floor(phase / ring_period + 0.5);
+      if (phase > -0.1 && phase < 0.1) break;
+    end
+    llr_restart = restart;
+    core_reset_left = 48;
+    while ($realtime < fall - ring_period + 1.0) @(posedge clk_probe);
+    ring_reset_start(ring_cycles);
+    while (ring_resets_done == done_ring) @(posedge clk_probe);
+    wait_ring_cycles(4);
+  endtask
+
   // TRAFFIC
   task automatic start_stream(int blocks, int gap_pct);
     @(posedge clk_probe);
@@ -1753,7 +1778,10 @@ module forestay_fec_tb;
   // and scale 6 and is the third since its ring reset, so the core leaves each reset
   // below with a request level that differs from its acknowledge. The first round is
   // core first, the second ring first, the third core first with a ring reset that
-  // lasts beyond the first steps.
+  // lasts beyond the first steps. In the last two the processors hold OFFSET 6 and the
+  // ring reset falls 16 or 22 ns after rst_n rises, so each node has issued its reload
+  // before the ring reset reaches it but the core side has not yet compared the levels.
+  // That reload must not be captured, and the first steps decode with OFFSET 1.
   task automatic test_power_up();
     load_case("mixed");
     load_expected("dec.hex", "unsat.hex");
@@ -1764,15 +1792,20 @@ module forestay_fec_tb;
     wait_cycles(400);
     check_counters(1'b0);
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       core_reset(48, 1'b0);
       ring_reset(4);
       write_alternate();
+      if (round >= 3) begin
+        reg_write_all(RegOffset, 16'h0006);
+        for (int node = 1; node < RingNodes; node++) reg_write(node, RegControl, 16'h0001);
+      end
       reg_write(0, RegControl, 16'h0001);
       reg_write(0, RegControl, 16'h0003);
       flush_now(0);
       llr_stop = 8 * BeatsIn;
-      both_resets(round != 1, round == 2 ? 60 : 4, 1'b1);
+      if (round < 3) both_resets(round != 1, round == 2 ? 60 : 4, 1'b1);
+      else ring_reset_after_core(round == 3 ? 16.3 : 22.3, round == 3 ? 4 : 60, 1'b1);
       expect_no_flush(12, "STATUS after both resets");
       expect_defaults();
       wait_all_out(stream_limit(8));
