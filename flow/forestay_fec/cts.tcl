@@ -372,7 +372,6 @@ hold_spares 1
 buffer_logic_inputs $port_buffer {clk ring_clk}
 buffer_logic_outputs $port_buffer
 split_scan_root $scan_enable $scan_root_buffer
-split_scan_root_input $scan_enable $scan_span_buffer $scan_span_limit
 split_scan_spans $scan_enable $scan_span_buffer $scan_span_limit
 
 # In shift mode the reset synchronizers' first stages take the reset pins
