@@ -45,16 +45,16 @@ forestay_fec_north,synth_cells,16930
 forestay_fec_north,timed_endpoints,28626
 forestay_fec_north,wire_length_um,346276
 window_proc,bench_block_cycles,163
-window_proc,cell_area_um2,12213.6
+window_proc,cell_area_um2,12166.9
 window_proc,core_area_um2,32178.6
 window_proc,die_area_um2,32965.3
-window_proc,excepted_endpoints,28
+window_proc,excepted_endpoints,40
 window_proc,exceptions,8
-window_proc,hold_slack_ns,0.004535
+window_proc,hold_slack_ns,0.003456
 window_proc,max_delays_ns,1
 window_proc,period_ns,1
-window_proc,power_mw,163.54
-window_proc,setup_slack_ns,0.053582
+window_proc,power_mw,163.103
+window_proc,setup_slack_ns,0.047883
 window_proc,synth_cells,65188
 window_proc,timed_endpoints,75736
-window_proc,wire_length_um,834533
+window_proc,wire_length_um,834050
