@@ -548,5 +548,55 @@ this table give the paths, causes and fixes.
      - n/a
      - every flat figure passes; output bank +2.2 / -0.2 ps; skew 88.7 / 72.7 ps
      - ``r26_spares_metal_revision.rst``
+   * - r27
+     - window_proc
+     - mended handshake, development build and whole sign-off
+     - +47.9
+     - 0
+     - +3.5
+     - 23 tracks on 23 gcells
+     - drc pass
+     - SIGNOFF PASS; 1,800 hold cells and buffers; 163.10 mW
+     - ``r27_reset_mend.rst``
+   * - r27
+     - forestay_fec
+     - mended handshake, whole sign-off
+     - +112.1
+     - 0
+     - +4.3
+     - n/a
+     - routing and lvs fail
+     - SIGNOFF FAIL: routing and lvs at u_input's banks 3 and 4 (23 markers, two shorts)
+     - ``r27_reset_mend.rst``
+   * - r27
+     - forestay_fec_north
+     - late change ECO, sign-off stopped by memory
+     - +12.0
+     - 0
+     - +4.3
+     - n/a
+     - not run
+     - 15 checks passed before the stop; 754 ECO instances
+     - ``r27_reset_mend.rst``
+   * - r27
+     - forestay_fec_a1
+     - metal revision, whole sign-off
+     - +11.0
+     - 0
+     - +4.3
+     - n/a
+     - not finished
+     - 26 checks passed, drc and ir still running; 41 spares, 72 nets differ, no clock net
+     - ``r27_reset_mend.rst``
+   * - r27
+     - all configurations, flat
+     - own checks
+     - +37.3
+     - 0
+     - +4.1
+     - n/a
+     - n/a
+     - base passes (skew 99.4 / 67.0 ps); north 103.7 ps and metal revision 102.8 ps of skew at SS fail
+     - ``r27_reset_mend.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.
