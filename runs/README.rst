@@ -586,7 +586,7 @@ this table give the paths, causes and fixes.
      - +4.3
      - n/a
      - not finished
-     - 26 checks passed, drc and ir still running; 41 spares, 72 nets differ, no clock net
+     - 27 checks passed, drc still running; 41 spares, 72 nets differ, no clock net
      - ``r27_reset_mend.rst``
    * - r27
      - all configurations, flat

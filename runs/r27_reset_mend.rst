@@ -184,7 +184,7 @@ memory), then the own checks. Worst paths of every run are in ``r27/``.
      - +12.0 / +4.3 ps at its budgets
      - +7.2 / +3.3 ps
    * - forestay_fec_a1
-     - 26 checks passed (routing and lvs among them); drc and ir still running at this writing
+     - 27 checks passed (routing, lvs and ir among them); drc still running at this writing
      - +11.0 / +4.3 ps
      - +7.2 / +1.9 ps
 
@@ -198,6 +198,9 @@ routes left 25 markers, with every net of the two banks 61, and with the fill
 taken out first 25 again (probes on a copy of the route stage's database, not
 committed). The north revision's ECO routes the region again and reaches the
 same pins through a short M5 jog, and both revisions pass routing.
+
+Static IR drop of the top and the metal revision, from the solver logs of
+their runs: 1.45% on VDD and 1.29% on VSS (limit 2.0%); both runs passed ir.
 
 Partition figures: 163.10 mW at TT on the workload (163.41 in r26), IR drop
 0.77%, clock latency 355.8 ps at SS (390.8 in r26), skew 46.0 ps, 1,800 hold
