@@ -101,7 +101,8 @@ own-checks:
 	$(MAKE) -k flat-timing flat-timing-north flat-timing-a1 flat-timing-fails utilization vt-share check-floorplan \
 	  feeds-check xcheck scan-shift-window_proc scan-shift-forestay_fec scan-shift-forestay_fec_a1 xcheck-final xcheck-a1 \
 	  xcheck-final-orders xcheck-a1-orders \
-	  eco-count eco-count-fails hold-count hold-count-fails spare-check spare-check-fails a1-wiring-fails SCAN_STAGE=final
+	  eco-count eco-count-fails hold-count hold-count-fails spare-check spare-check-fails a1-wiring-fails route-markers-fails \
+	  SCAN_STAGE=final
 
 # Each part runs even when one before it fails, and the target fails at the end
 # if any of them did.

@@ -663,9 +663,10 @@ same wire and cells up to its clock pins.
   strip, and delay stages ahead of the tap bring its bank to the partition
   bank that it faces, at SS and at FF.
 - The spare flops of the north strip hang on a tap of their own in that
-  strip, fed from the middle node by three repeaters up the channel between
-  processors 1 and 2, and delay stages ahead of that tap bring them to the
-  top's registers. On the top's register tap they drew its tree up the die,
+  strip. It is fed from the trunk's root, ahead of the middle node, by one
+  buffer at the foot of the channel between processors 1 and 2, whose wire
+  runs up the channel, which has no room for cells; delay stages ahead of
+  the tap bring the spare flops to the top's registers when they are early. On the top's register tap they drew its tree up the die,
   where no buffer can stand over the partitions, and made every top register
   about 250 ps later. The other top spare flops stay on the register tap.
 - The output stage's link bank is gated, while its framer registers (FIFO,

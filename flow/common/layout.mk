@@ -18,7 +18,7 @@ endef
 .PHONY: window_proc-floorplan window_proc-global-place window_proc-place window_proc-global-route \
   window_proc-abstract window_proc-arrangements window_proc-cts window_proc-route window_proc-final \
   window_proc-views forestay_fec-floorplan forestay_fec-place forestay_fec-global-route forestay_fec-cts \
-  forestay_fec-route forestay_fec-final layout-pictures check-floorplan check-floorplan-fails \
+  forestay_fec-route forestay_fec-final layout-pictures check-floorplan check-floorplan-fails route-markers-fails \
   check-floorplan-window_proc check-floorplan-forestay_fec
 
 # PARTITION
@@ -139,7 +139,8 @@ $(TOP_DIR)/cts/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb $(call conten
 	$(call layout_step,flow/forestay_fec/cts.tcl)
 
 $(TOP_DIR)/route/forestay_fec.odb: $(TOP_DIR)/cts/forestay_fec.odb $(call content,flow/forestay_fec/route.tcl \
-  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl flow/common/clock.tcl flow/common/hold.tcl $(REPORTS))
+  flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl flow/common/clock.tcl flow/common/hold.tcl \
+  flow/common/markers.tcl $(REPORTS))
 	$(call layout_step,flow/forestay_fec/route.tcl)
 
 TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef \
@@ -236,3 +237,11 @@ feeds-check: $(TOP_DIR)/floorplan/forestay_fec.odb flow/forestay_fec/feed_points
 	$(PYTHON) flow/forestay_fec/feed_points.py $(TOP_DIR)/floorplan/forestay_fec.def $(TOP_DIR)/floorplan/feeds.toml
 	cmp $(TOP_DIR)/floorplan/feeds.toml signoff/forestay_fec.feeds.toml
 .PHONY: feeds feeds-check
+
+# The top's route stage stops on any marker left by its last detailed route;
+# its count must fail on run r27's marker report and on spoiled reports.
+route-markers-fails: flow/common/markers.tcl flow/common/markers_fails.tcl runs/r27/forestay_fec_route_markers.rpt
+	@mkdir -p $(TOP_DIR)
+	SCRATCH=$(TOP_DIR)/markers_fails $(PNR_RUN) flow/common/markers_fails.tcl > $(TOP_DIR)/markers_fails.log 2>&1 || \
+	  { tail -5 $(TOP_DIR)/markers_fails.log; false; }
+	grep -F 'the gate stopped on' $(TOP_DIR)/markers_fails.log

@@ -84,10 +84,14 @@ foreach iterm $loads {
 
 # NORTH SPARE FLOPS
 # The spare flops in the upper half of the die, nearly all in the north strip,
-# hang on a tap of their own in that strip, fed from the middle node by
-# repeaters up the channel between processors 1 and 2. On the top's register
-# tree they drew that tree up the die, where no buffer stands over the
-# partitions, and made it 247 ps later at SS (779 against 532 ps).
+# hang on a tap of their own in that strip. On the top's register tree they
+# drew that tree up the die, where no buffer stands over the partitions, and
+# made it 247 ps later at SS (779 against 532 ps). The tap is fed by one
+# buffer at the foot of the channel between processors 1 and 2, whose wire
+# runs up the channel: the channel has no room for cells, so repeaters set
+# along it were legalized into the south strip, where each added a stage and
+# none shortened the wire. Being the longest branch, the spine leaves the
+# trunk at the root's output, ahead of the middle node's buffer.
 set spine_loads {}
 foreach iterm [$top_tap getITerms] {
   set inst [$iterm getInst]
@@ -102,14 +106,7 @@ set west_box [[$block findInst u_proc1] getBBox]
 set east_box [[$block findInst u_proc2] getBBox]
 set spine_x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
 set spine_top [expr {[$west_box yMax] + [ord::microns_to_dbu $spare_spine_reach]}]
-set feed $middle
-set count 0
-for {set y [expr {[ord::microns_to_dbu $trunk_y] + [ord::microns_to_dbu $spare_spine_spacing]}]} {$y < $spine_top} \
-  {set y [expr {$y + [ord::microns_to_dbu $spare_spine_spacing]}]} {
-  set feed [trunk_buffer clock_spare_spine_$count $feed $spine_x]
-  [$block findInst clock_spare_spine_$count] setLocation $spine_x $y
-  incr count
-}
+set feed [trunk_buffer clock_spare_spine_0 $root $spine_x]
 set spine_tap [trunk_buffer clock_spare_tap $feed $spine_x]
 [$block findInst clock_spare_tap] setLocation $spine_x $spine_top
 set spine_flops [dict create]
@@ -118,7 +115,7 @@ foreach iterm $spine_loads {
   $iterm connect $spine_tap
   dict set spine_flops [[$iterm getInst] getName] 1
 }
-puts "cts: [llength $spine_loads] spare flops on clock_spare_tap, $count repeaters up the spine"
+puts "cts: [llength $spine_loads] spare flops on clock_spare_tap, fed from the root by one buffer at the channel's foot"
 
 # END-STAGE LINK BANKS
 # The input stage's east link and the output stage's west link registers are

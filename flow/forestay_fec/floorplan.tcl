@@ -124,6 +124,32 @@ foreach count $input_columns x $column_x {
   }
 }
 
+# PIN ACCESS BANDS
+# A bank's signal pins are 24 nm squares at its edge, and its M4 supply pins
+# end 24 nm inside them. At the flipped banks the nearest M5 track outside
+# the edge lies 16 nm east of the pins' centres, and a via there lands on the
+# pin clear of the supply pins; the next track west lies over the bank, and a
+# via there lands its M4 across the supply pins' ends (spacing markers and
+# shorts to VDD and VSS at nine pins of banks 3 and 4 in one run). An M5
+# obstruction along each flipped bank's pin edge, from its M4 obstruction to
+# 34 nm short of the edge, takes the tracks over the bank out of reach and
+# leaves the one outside it (26 nm clear, against an M5 spacing of 24 nm).
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+foreach inst $input_banks {
+  set box [$inst getBBox]
+  set edge [$box xMax]
+  set band_west [expr {$edge - [ord::microns_to_dbu 0.100]}]
+  set band_east [expr {$edge - [ord::microns_to_dbu 0.034]}]
+  set track [expr {$m5_origin + (($band_east - $m5_origin) / $m5_pitch + 1) * $m5_pitch}]
+  if {$track - [$m5 getWidth] / 2 - $band_east < [$m5 getSpacing] || $track > $edge + [ord::microns_to_dbu 0.024]} {
+    error "floorplan: no M5 track reaches the pins of [$inst getName] clear of its access band"
+  }
+  odb::dbObstruction_create $block $m5 $band_west [$box yMin] $band_east [$box yMax]
+}
+
 # OUTPUT STAGE
 # The decision buffer faces west, towards the forwarded rows and the coupled
 # reads of the last partition.

@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/hold.tcl
+source flow/common/markers.tcl
 source flow/forestay_fec/settings.tcl
 source flow/forestay_fec/link_taps.tcl
 
@@ -258,10 +259,17 @@ set wire_hold_line [wire_hold_cells $wire_hold_margin $wire_hold_setup_floor {} 
   $func_sdc $stage_dir/drc.rpt $route_threads]
 puts "route: $wire_hold_line"
 
-# The repair's last routing can leave a few markers at the input banks' pins,
-# which one more pass clears.
+# One more pass after the repair's last routing, and no marker may remain.
+# A database with markers is kept under its own name for inspection, and the
+# stage stops without writing its result.
+file delete -force $stage_dir/drc.rpt
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 pin_threads
+set markers [route_marker_count $stage_dir/drc.rpt]
+if {$markers > 0} {
+  write_db $stage_dir/$design.markers.odb
+  error "route: $markers markers remain after the last detailed route (drc.rpt, $design.markers.odb)"
+}
 
 # FILL
 filler_placement $fill_cells

@@ -108,9 +108,8 @@ set link_delay_longest 16
 set link_repeater_spacing 100
 # Spare flops whose centre lies above this height, in the channels' upper
 # parts and the north strip, hang on the spare tap at the north strip, whose
-# spine of repeaters runs up the middle channel.
+# feed runs up the middle channel.
 set spare_spine_above 200
-set spare_spine_spacing 60
 set spare_spine_reach 6
 set link_late_tolerance 5
 set link_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L}
