@@ -173,6 +173,64 @@ dict for {tap_name entry} $link_taps {
   set pins [bank_pins $tap_name $gate]
   dict set retrim $tap_name [list $pins [link_offsets $pins $index] [chain_masters $tap_name]]
 }
+
+# SPARE TAP ON EXTRACTED WIRES
+# The tree stage balances the north spare flops against the top's registers
+# on estimated wires, which price the spare tap's long branches along the
+# north strip later than extraction does: 74 ps at one spare flop in the
+# first route with the tap fed from the root (670.9 against 596.9 ps at SS).
+# On the routed wires the spare tap's count of delay stages is chosen again,
+# from none up to top_delay_longest, for the smallest predicted offset of
+# the spare flops' mean from the top registers' mean at SS: the extracted
+# offset of the present count plus the change that the estimates give.
+proc tap_register_pins {tap_name} {
+  set block [ord::get_db_block]
+  set below [dict create]
+  foreach {name depth} [tree_nets_below [[[$block findInst $tap_name] findITerm Y] getNet]] {
+    dict set below $name 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $below [[$iterm getNet] getName]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "route: no register below $tap_name"
+  }
+  return $pins
+}
+proc top_register_pins {excluded} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock] && ![dict exists $excluded [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc spare_offset {spare_pins top_pins} {
+  lassign [arrival_spread $spare_pins slow] spare_mean
+  lassign [arrival_spread $top_pins slow] top_mean
+  return [expr {$spare_mean - $top_mean}]
+}
+set spare_pins [tap_register_pins clock_spare_tap]
+set excluded [dict create]
+foreach pin $spare_pins {
+  dict set excluded [get_full_name $pin] 1
+}
+dict for {tap_name entry} $link_taps {
+  foreach pin [link_register_pins $tap_name [lindex $entry 0]] {
+    dict set excluded [get_full_name $pin] 1
+  }
+}
+set top_pins [top_register_pins $excluded]
+set spare_extracted [spare_offset $spare_pins $top_pins]
+set spare_present [chain_masters clock_spare_tap]
+
 global_route -start_incremental
 estimate_parasitics -placement
 set stream [open $stage_dir/link_taps.rpt w]
@@ -230,9 +288,35 @@ dict for {tap_name record} $retrim {
 }
 close $stream
 puts [exec cat $stage_dir/link_taps.rpt]
+
+set spare_estimated [spare_offset $spare_pins $top_pins]
+set stream [open $stage_dir/spare_tap.rpt w]
+set spare_best $spare_present
+set spare_best_offset $spare_extracted
+puts $stream [format "clock_spare_tap  %d stages at present, extracted offset %+.1f ps at SS (%d spare flops, %d top registers)" \
+  [llength $spare_present] $spare_extracted [llength $spare_pins] [llength $top_pins]]
+for {set count 0} {$count <= $top_delay_longest} {incr count} {
+  set candidate [lrepeat $count $top_delay_buffer]
+  set_chain clock_spare_tap $candidate
+  estimate_parasitics -placement
+  set predicted [expr {$spare_extracted + [spare_offset $spare_pins $top_pins] - $spare_estimated}]
+  puts $stream [format "clock_spare_tap  %2d stages  predicted %+6.1f ps at SS" $count $predicted]
+  if {abs($predicted) < abs($spare_best_offset)} {
+    set spare_best $candidate
+    set spare_best_offset $predicted
+  }
+  if {$predicted > $top_balance_tolerance} {
+    break
+  }
+}
+set_chain clock_spare_tap $spare_best
+puts $stream [format "clock_spare_tap  kept %d stages, predicted %+.1f ps at SS" [llength $spare_best] $spare_best_offset]
+close $stream
+puts [exec cat $stage_dir/spare_tap.rpt]
+
 # Only the chains' cells are legalized; every other placed cell is held.
 set held {}
-set chain_pattern "^([join [dict keys $link_taps] |])_delay_\\d+\$"
+set chain_pattern "^([join [concat [dict keys $link_taps] clock_spare_tap] |])_delay_\\d+\$"
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![regexp $chain_pattern [$inst getName]]} {
     $inst setPlacementStatus LOCKED
@@ -302,5 +386,8 @@ dict for {tap_name entry} $link_taps {
   puts $stream [format "%-28s %+8.1f ps at SS, %+.1f ps at FF from u_proc%d's bank, %d stages" "$tap_name bank" \
     $slow $fast $index [llength [chain_masters $tap_name]]]
 }
+set spare_pins [tap_register_pins clock_spare_tap]
+puts $stream [format "%-28s %+8.1f ps at SS from the top's registers, %d stages" "clock_spare_tap flops" \
+  [spare_offset $spare_pins [top_register_pins $excluded]] [llength [chain_masters clock_spare_tap]]]
 close $stream
 puts [exec cat $stage_dir/summary.rpt]

@@ -119,18 +119,22 @@ set link_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUF
 set link_retrim_extra 2
 set link_retrim_gain 1
 # The end stages' memories are clocked before the registers that feed them,
-# like the partitions' macros: each chain hangs on a net one to three tree
-# levels above the leaf nearest to its memory, with one to three stages, and
+# like the partitions' macros: each chain hangs on a net one to four tree
+# levels above the leaf nearest to its memory, with one to four stages, and
 # aims 15 ps before the earliest register that feeds the pins its clock
 # samples, at SS and at FF. A chain later than 3 ps before that register at
 # either corner is kept only where no other is on time, since routing moves
 # the chains by a few ps, and so is one that adds over 40 um of wire to the
-# register tree that it hangs on.
+# register tree that it hangs on. The stages stand evenly along the line
+# from the tree to the memory. Input bank 0 stands about 100 um west of the
+# leaves that clock its read address registers, whose arrivals there differ
+# by 35 ps; with three levels and three stages no chain was on time (+15.3
+# ps at SS), nor with a fourth stage alone.
 set macro_clock_lag -15
 set macro_lag_ceiling -3
 set macro_stub_limit 40
-set macro_tap_levels 3
-set macro_tap_longest 3
+set macro_tap_levels 4
+set macro_tap_longest 4
 set macro_tap_buffer BUFx2_ASAP7_75t_L
 
 # TIMING REPAIR
