@@ -2,6 +2,8 @@ source flow/common/kit.tcl
 source flow/common/reports.tcl
 source eco/settings.tcl
 source eco/reports.tcl
+source flow/common/hold.tcl
+source flow/common/markers.tcl
 
 set layout_dir build/$revision
 set stage_dir $layout_dir/route
@@ -784,6 +786,23 @@ if {[port_worst $core_ports max slow] < -$route_slack_allowance || [port_worst $
 set_thread_count $route_threads
 detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 pin_threads
+
+# HOLD ON EXTRACTED WIRES
+# The ECO judges hold on global routes, and on the routed wires an end whose
+# wire or neighbours it changed can fall under the base's margin: a scan input
+# of a spare flop in the input stage read -0.2 ps at FF (flat timing of the
+# first routing of this revision on the base of commit 23a8a82). As in the
+# base's route stage, each end under wire_hold_margin on the extracted wires
+# gets a hold cell where its setup keeps wire_hold_setup_floor, and the nets
+# that change are routed again. No marker may remain.
+set wire_hold_line [wire_hold_cells $wire_hold_margin $wire_hold_setup_floor {} [lindex $hold_cells 0] \
+  $revision_sdc $stage_dir/drc.rpt $route_threads]
+puts "eco: $wire_hold_line"
+set markers [route_marker_count $stage_dir/drc.rpt]
+if {$markers > 0} {
+  write_db $stage_dir/$revision.markers.odb
+  error "eco: $markers markers remain after the last detailed route (drc.rpt, $revision.markers.odb)"
+}
 
 # FILL AND SUPPLIES
 filler_placement $fill_cells
