@@ -8,7 +8,12 @@ set partition_views {SS slow TT typical FF fast}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 
 # FLOORPLAN
-set row_ratio 4.0
+# The row is about 4:1. The end stages are widened until the row reaches
+# row_ratio and each is then rounded up to x_step, so with the partition
+# 207.36 um tall a ratio of 4.0 gave a die of 915.84 x 228.42 um (209,196
+# um2), over the specification's 208,500 um2; 3.98 gives 910.66 um (208,013
+# um2), the end stages still wider than end_utilization needs.
+set row_ratio 3.98
 set core_margin 1.08
 set south_strip 8.64
 set north_strip 12.42
