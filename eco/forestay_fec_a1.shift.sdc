@@ -15,8 +15,8 @@ source [file join [file dirname [info script]] .. flow constraints forestay_fec.
 # The revision's held and readable copies of unsat_seen are the spare flops
 # that its patch took, which keep their spare names, so the shared bound on
 # the held status names neither. They are bounded for the same reason.
-set held_unsat [get_cells spare_g073_dff_1]
-set ring_unsat [get_pins spare_g071_dff_2/D]
+set held_unsat [get_cells spare_g072_dff_1]
+set ring_unsat [get_pins spare_g070_dff_2/D]
 set_max_delay 1000 -ignore_clock_latency -from $held_unsat -to $ring_unsat
 set_false_path -hold -from $held_unsat -to $ring_unsat
 

@@ -108,7 +108,7 @@ reason = "held data of the two handshakes, stable while request and synchronized
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_g073_dff_1"]
-to = ["spare_g071_dff_2"]
+from = ["spare_g072_dff_1"]
+to = ["spare_g070_dff_2"]
 reason = "the revision's held and readable copies of STATUS[4] (unsat_seen), on the spare flops that its patch took: held data of the status handshake, stable while request and synchronized acknowledge differ and captured only then"
 
