@@ -598,5 +598,55 @@ this table give the paths, causes and fixes.
      - n/a
      - base passes (skew 99.4 / 67.0 ps); north 103.7 ps and metal revision 102.8 ps of skew at SS fail
      - ``r27_reset_mend.rst``
+   * - r28
+     - forestay_fec (``ad2310b``)
+     - route with the pin bands and marker gate, whole sign-off
+     - +120.3
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 209,196 um2 die
+     - ``SIGNOFF FAIL`` on the die area goal alone (28 passed, routing and lvs among them); ``r28_bank_pins.rst``
+   * - r28
+     - forestay_fec_north (``ad2310b``)
+     - late change ECO with hold cells on extracted wires, whole sign-off
+     - +20.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 209,196 um2 die
+     - ``SIGNOFF FAIL`` on the die area goal alone (29 passed); 762 cells placed by the ECO; ``r28_bank_pins.rst``
+   * - r28
+     - forestay_fec_a1 (``ad2310b``)
+     - metal revision, sign-off stopped for the narrower row
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 209,196 um2 die
+     - 25 checks passed before the stop (routing, lvs, equiv, frozen, slack); ``r28_bank_pins.rst``
+   * - r28
+     - forestay_fec (``b07ffa8``)
+     - row ratio 3.98, whole sign-off
+     - +139.0
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - 208,013 um2 die
+     - ``SIGNOFF FAIL`` on slack alone (hold at 7 ends of the output link bank); 28 passed, goals, routing, lvs, drc and ir among them; ``r28_bank_pins.rst``
+   * - r28
+     - all configurations, flat (``b07ffa8`` base)
+     - own checks
+     - +37.3
+     - 0
+     - +4.1
+     - n/a
+     - n/a
+     - n/a
+     - base and north pass (skew 62.6 / 46.9 ps); metal revision fails the output link bank at FF (10.1 ps against 10) on its database read from DEF; ``r28_bank_pins.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.

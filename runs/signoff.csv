@@ -1,19 +1,19 @@
 name,figure,value
 forestay_fec,bench_block_cycles,163
-forestay_fec,cell_area_um2,3529.22
+forestay_fec,cell_area_um2,3590.31
 forestay_fec,coded_gbps,15.7055
-forestay_fec,core_area_um2,205846
-forestay_fec,die_area_um2,208308
-forestay_fec,excepted_endpoints,224
+forestay_fec,core_area_um2,205556
+forestay_fec,die_area_um2,208012
+forestay_fec,excepted_endpoints,248
 forestay_fec,exceptions,12
-forestay_fec,hold_slack_ns,0.002128
+forestay_fec,hold_slack_ns,-0.001777
 forestay_fec,max_delays_ns,1
 forestay_fec,period_ns,1
-forestay_fec,power_mw,715.941
-forestay_fec,setup_slack_ns,0.095182
-forestay_fec,synth_cells,16930
-forestay_fec,timed_endpoints,28626
-forestay_fec,wire_length_um,327904
+forestay_fec,power_mw,714.861
+forestay_fec,setup_slack_ns,0.139021
+forestay_fec,synth_cells,16991
+forestay_fec,timed_endpoints,28690
+forestay_fec,wire_length_um,336576
 forestay_fec_a1,bench_block_cycles,163
 forestay_fec_a1,cell_area_um2,3607.59
 forestay_fec_a1,coded_gbps,15.7055
@@ -30,20 +30,20 @@ forestay_fec_a1,synth_cells,17123
 forestay_fec_a1,timed_endpoints,28632
 forestay_fec_a1,wire_length_um,349671
 forestay_fec_north,bench_block_cycles,163
-forestay_fec_north,cell_area_um2,3583.76
+forestay_fec_north,cell_area_um2,3704.56
 forestay_fec_north,coded_gbps,15.7055
-forestay_fec_north,core_area_um2,205846
-forestay_fec_north,die_area_um2,208308
-forestay_fec_north,excepted_endpoints,224
+forestay_fec_north,core_area_um2,206729
+forestay_fec_north,die_area_um2,209196
+forestay_fec_north,excepted_endpoints,248
 forestay_fec_north,exceptions,12
-forestay_fec_north,hold_slack_ns,0.002306
+forestay_fec_north,hold_slack_ns,0.00146
 forestay_fec_north,max_delays_ns,1
 forestay_fec_north,period_ns,1
-forestay_fec_north,power_mw,716.532
-forestay_fec_north,setup_slack_ns,0.021656
-forestay_fec_north,synth_cells,16930
-forestay_fec_north,timed_endpoints,28626
-forestay_fec_north,wire_length_um,346276
+forestay_fec_north,power_mw,715.396
+forestay_fec_north,setup_slack_ns,0.020283
+forestay_fec_north,synth_cells,16991
+forestay_fec_north,timed_endpoints,28690
+forestay_fec_north,wire_length_um,356359
 window_proc,bench_block_cycles,163
 window_proc,cell_area_um2,12166.9
 window_proc,core_area_um2,32178.6
