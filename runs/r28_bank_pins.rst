@@ -190,7 +190,8 @@ Not done or not checked
   signed off; their whole runs on ``ad2310b`` failed only the die area goal
   (north) or were stopped (metal revision). A run of the slack check alone on
   each (``--only slack``, its own ``--out``) fails with the top's hold misses:
-  -1.8 ps at the same 7 ends in both (``r28/*_b07ffa8_slack_verdict.txt``),
+  -1.8 ps, 7 ends in each, the worst the top's own
+  (``r28/*_b07ffa8_slack_verdict.txt``),
   setup +38.9 ps (north, at its budgets) and +36.2 ps (metal revision).
 - The metal revision's flat link bank figure (10.1 ps at FF).
 - No release run: these are development builds.
