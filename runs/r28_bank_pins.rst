@@ -142,8 +142,14 @@ cell) and the data inputs of ``srv_rd_data[489:492]``
 from the framer's ``coupled_row[61]`` (-1.1 to -0.8 ps), among them. The route
 stage's own extraction read +6.1 ps as the design's worst hold at FF, and the
 flat timing reads +4.1 ps between registers (a partition path) with these
-ends above it: the sign-off reads them about 8 ps tighter than the route
-stage did, and the cause of that difference was not found in this run. Not mended in this run: a scripted hold ECO on the
+ends above it. A probe on the route stage's database with the flow's own
+extraction reads ``link_signs[25]`` at +8.7 ps: the launching clock at 331.3
+ps (336.9 in the sign-off), the capturing clock at 397.2 ps (410.5), the data
+path 81.2 ps (78.2). The sign-off thus reads the link bank's clock, which
+runs through the three 100 um repeaters of the east link tap and the output
+stage's gated tree, 13.3 ps later than the flow does, and the top's register
+tap 5.6 ps later; the flow's margin of 6 ps on its extraction does not cover
+that difference at these ends (probe script not committed). Not mended in this run: a scripted hold ECO on the
 routed top, judged on the sign-off's parasitics, or a wider wire-hold margin
 at the link bank ends, and the top's whole sign-off again, are the next
 step.
