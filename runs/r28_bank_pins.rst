@@ -134,25 +134,25 @@ run's verdict lines).
        among them
      - +139.0 / -1.8 ps
 
-The top's hold misses on ``b07ffa8`` are seven ends; the five in the
-report are at the output stage's link bank, whose gated clock is balanced to
-``u_proc3``'s bank and arrives about 74 ps after the top's register tap at FF: the scan input of
-``u_output.link_signs[25]`` from ``spare_g017_dff_1`` (-1.8 ps, behind a hold
-cell) and the data inputs of ``srv_rd_data[489:492]``
-from the framer's ``coupled_row[61]`` (-1.1 to -0.8 ps), among them. The route
+The top's hold misses on ``b07ffa8`` are seven ends; the five in the report
+are at the output stage's link bank, whose gated clock is balanced to
+``u_proc3``'s bank and arrives about 74 ps after the top's register tap at FF:
+the scan input of ``u_output.link_signs[25]`` from ``spare_g017_dff_1`` (-1.8
+ps, behind a hold cell) and the data inputs of ``srv_rd_data[489:492]`` from
+the framer's ``coupled_row[61]`` (-1.1 to -0.8 ps), among them. The route
 stage's own extraction read +6.1 ps as the design's worst hold at FF, and the
-flat timing reads +4.1 ps between registers (a partition path) with these
-ends above it. A probe on the route stage's database with the flow's own
-extraction reads ``link_signs[25]`` at +8.7 ps: the launching clock at 331.3
-ps (336.9 in the sign-off), the capturing clock at 397.2 ps (410.5), the data
-path 81.2 ps (78.2). The sign-off thus reads the link bank's clock, which
-runs through the three 100 um repeaters of the east link tap and the output
-stage's gated tree, 13.3 ps later than the flow does, and the top's register
-tap 5.6 ps later; the flow's margin of 6 ps on its extraction does not cover
-that difference at these ends (probe script not committed). Not mended in this run: a scripted hold ECO on the
-routed top, judged on the sign-off's parasitics, or a wider wire-hold margin
-at the link bank ends, and the top's whole sign-off again, are the next
-step.
+flat timing reads +4.1 ps between registers (a partition path) with these ends
+above it. A probe on the route stage's database with the flow's own extraction
+reads ``link_signs[25]`` at +8.7 ps: the launching clock at 331.3 ps (336.9 in
+the sign-off), the capturing clock at 397.2 ps (410.5), the data path 81.2 ps
+(78.2). The sign-off thus reads the link bank's clock, which runs through the
+three 100 um repeaters of the east link tap and the output stage's gated tree,
+13.3 ps later than the flow does, and the top's register tap 5.6 ps later; the
+flow's margin of 6 ps on its extraction does not cover that difference at
+these ends (probe script not committed). Not mended in this run: a scripted
+hold ECO on the routed top, judged on the sign-off's parasitics, or a wider
+wire-hold margin at the link bank ends, and the top's whole sign-off again,
+are the next step.
 
 On ``b07ffa8`` the top's route stage ended with no marker, +139.8 ps of
 setup and +6.1 ps of hold on its own extraction; the spare tap kept no delay
