@@ -18,8 +18,9 @@ Clocks and resets
   both resets must be low together, so each must fall before the other rises,
   in either order.
 - After a core reset the window holds erasures. To start a stream from a known
-  zero state, write ``START`` = 1 and issue a flush with an apply (``CONTROL`` =
-  3 at the top node) before the stream's first block.
+  zero state, write ``START`` = 1 and, at least eight ``ring_clk`` cycles
+  after ``rst_n`` rises, issue a flush with an apply (``CONTROL`` = 3 at the
+  top node) before the stream's first block.
 
 Interfaces
 ----------

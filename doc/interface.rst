@@ -171,16 +171,16 @@ order and gaps are kept from input to output.
    * - 2:0
      - ``reg``: register index
 
-Every node passes the header of an operation 1 or 2 on with ``node`` one
-lower (modulo 8), so each node sees its own frames at 0 and takes them. On a
-read the target node replaces the two data bytes with the register's value,
-both taken from one sample of the register when the low byte passes. On a
-write it loads the register from the low data byte (no writable register is
-wider than 8 bits), and the data bytes pass unchanged. Headers of operations
-0 and 3 pass every node unchanged, and an operation 3 frame writes the
-register at every node that has it. Writes to a read-only or absent register
-do nothing. Reads of ``CONTROL`` and of an absent register return 0. Bits
-beyond a register's width read 0.
+Every node passes the header of an operation 1 or 2 on with ``node`` one lower
+(modulo 8), so each node sees its own frames at 0 and takes them. On a read the
+target node replaces the two data bytes with the register's value, both taken
+from one sample of the register when the low byte passes. On a write it loads
+the register from the low data byte when the high data byte passes the node (no
+writable register is wider than 8 bits), and the data bytes pass unchanged.
+Headers of operations 0 and 3 pass every node unchanged, and an operation 3
+frame writes the register at every node that has it. Writes to a read-only or
+absent register do nothing. Reads of ``CONTROL`` and of an absent register
+return 0. Bits beyond a register's width read 0.
 
 The top delays the ring input by three ``ring_clk`` cycles, as long as the
 synchronized ring reset takes to reach the nodes, so a byte in the first cycle
@@ -325,10 +325,8 @@ Requests that meet
    * - ring bytes during a ring reset
      - dropped. ``ring_out_valid`` is low as given under Configuration ring.
    * - core reset with an apply pending
-     - an apply that the core has not yet captured is captured after the reset
-       if request and acknowledge still differ, and the reload after the reset
-       follows it, so the core ends with the ring registers in either case. A
-       flush request of that apply may be lost.
+     - the apply is not captured after the reset, its flush request is
+       dropped, and the reload after the reset carries the ring registers.
    * - ring reset with an apply pending
      - the apply is dropped, the defaults are applied after the reset.
    * - ``llr_valid`` with both input buffers full

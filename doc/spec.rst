@@ -423,19 +423,22 @@ reset that overlaps the core reset at power-up reaches every node first. The
 ring side sees the core reset through its synchronizer and, once the reset has
 ended, issues a reload, which is an apply of its ring registers.
 
-The first capture after a core reset is the reload. The first step after a
-core reset takes the reloaded values, whatever the top node has captured
-since. A reload never starts a flush, and a flush requested while the core is
-in reset is dropped, because the reset fills the window with erasures. A
-reload that the top node captures only after the first step counts as an
-apply. This happens when a ring reset outlasts the core reset. Every other
-capture takes effect with the second step start after the top node's capture,
-as above, and a later capture restarts that count. An apply that the top node
-captures before the first step after a core reset therefore takes effect at
-the second step (block 1 when blocks follow back to back), while the first step
-uses the reloaded values. A processor node's capture starts no count of its
-own, so an apply at a processor node alone waits in that node's pending
-registers and takes effect with the next apply that the top node issues.
+The first capture after a core reset is the reload. The first step after a core
+reset takes the reloaded values, whatever the top node has captured since. A
+reload never starts a flush, and a flush requested while the core is in reset
+is dropped, because the reset fills the window with erasures. An apply whose
+``CONTROL`` write reaches a node within eight ``ring_clk`` cycles after
+``rst_n`` rises can be captured there as the reload, and then its flush is
+dropped as well. A reload that the top node captures only after the first step
+counts as an apply. This happens when a ring reset outlasts the core reset.
+Every other capture takes effect with the second step start after the top
+node's capture, as above, and a later capture restarts that count. An apply
+that the top node captures before the first step after a core reset therefore
+takes effect at the second step (block 1 when blocks follow back to back),
+while the first step uses the reloaded values. A processor node's capture
+starts no count of its own, so an apply at a processor node alone waits in that
+node's pending registers and takes effect with the next apply that the top node
+issues.
 
 A ring reset raises a flag (``ring_in_reset``) at its first ``ring_clk`` edge
 at the node and clears the request level one ring cycle later. The core side
