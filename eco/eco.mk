@@ -1,7 +1,7 @@
 NORTH_DIR := build/forestay_fec_north
 NORTH_SCRIPTS := eco/north.tcl eco/settings.tcl eco/reports.tcl eco/forestay_fec_north.func.sdc \
   flow/constraints/forestay_fec.shared.sdc flow/forestay_fec/settings.tcl flow/common/kit.tcl flow/common/hold.tcl \
-  flow/common/markers.tcl $(REPORTS)
+  flow/common/markers.tcl flow/common/openrcx_hold.tcl flow/common/openrcx.tcl $(REPORTS)
 ECO_LIMIT := 800
 
 .PHONY: forestay_fec_north-route forestay_fec_north-final forestay_fec_north-modes eco-count eco-count-fails

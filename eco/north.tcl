@@ -4,6 +4,7 @@ source eco/settings.tcl
 source eco/reports.tcl
 source flow/common/hold.tcl
 source flow/common/markers.tcl
+source flow/common/openrcx_hold.tcl
 
 set layout_dir build/$revision
 set stage_dir $layout_dir/route
@@ -798,6 +799,11 @@ pin_threads
 set wire_hold_line [wire_hold_cells $wire_hold_margin $wire_hold_setup_floor {} [lindex $hold_cells 0] \
   $revision_sdc $stage_dir/drc.rpt $route_threads]
 puts "eco: $wire_hold_line"
+# And once more on OpenRCX's wires, as in the base (flow/common/openrcx_hold.tcl).
+set openrcx_lefs [kit_lef_files [concat $macro_masters [list $block_lefs]]]
+set openrcx_hold_line [openrcx_hold_cells $wire_hold_margin $wire_hold_setup_floor [lindex $hold_cells 0] \
+  $revision_sdc $openrcx_lefs $stage_dir/openrcx $stage_dir/drc.rpt $route_threads]
+puts "eco: $openrcx_hold_line"
 set markers [route_marker_count $stage_dir/drc.rpt]
 if {$markers > 0} {
   write_db $stage_dir/$revision.markers.odb
@@ -842,4 +848,9 @@ port_table $stage_dir/ports.rpt $core_ports
 group_summary $stage_dir/summary.rpt $moved_ports
 report_check_types -max_slew -max_capacitance -violators > $stage_dir/electrical.rpt
 puts [exec cat $stage_dir/electrical.rpt]
+set stream [open $stage_dir/summary.rpt a]
+foreach line [openrcx_summary $stage_dir/openrcx $openrcx_lefs] {
+  puts $stream $line
+}
+close $stream
 puts [exec cat $stage_dir/summary.rpt]

@@ -6,6 +6,11 @@ TOP_FLOORPLAN := flow/common/kit.tcl flow/common/scan.tcl flow/window_proc/macro
   $(addprefix flow/forestay_fec/, settings.tcl floorplan.tcl pdn.tcl)
 REPORTS := flow/common/reports.tcl
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+# The extraction that the last hold repair of a routed top level is judged on
+# (flow/common/openrcx.tcl) runs in stock OpenROAD, whose OpenRCX makes the
+# sign-off's parasitics.
+EXTRACT_RUN ?= openroad -threads $(THREADS) -no_splash -no_init -exit
+export EXTRACT_RUN
 
 # Runs a layout script with its log beside the stage's results. PNR_RUN,
 # which runs one script and exits, comes from the tool include.
@@ -140,7 +145,7 @@ $(TOP_DIR)/cts/forestay_fec.odb: $(TOP_DIR)/place/forestay_fec.odb $(call conten
 
 $(TOP_DIR)/route/forestay_fec.odb: $(TOP_DIR)/cts/forestay_fec.odb $(call content,flow/forestay_fec/route.tcl \
   flow/forestay_fec/settings.tcl flow/forestay_fec/link_taps.tcl flow/common/clock.tcl flow/common/hold.tcl \
-  flow/common/markers.tcl $(REPORTS))
+  flow/common/markers.tcl flow/common/openrcx_hold.tcl flow/common/openrcx.tcl $(REPORTS))
 	$(call layout_step,flow/forestay_fec/route.tcl)
 
 TOP_MACRO_LEFS := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef \

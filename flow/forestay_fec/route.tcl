@@ -3,6 +3,7 @@ source flow/common/reports.tcl
 source flow/common/clock.tcl
 source flow/common/hold.tcl
 source flow/common/markers.tcl
+source flow/common/openrcx_hold.tcl
 source flow/forestay_fec/settings.tcl
 source flow/forestay_fec/link_taps.tcl
 
@@ -343,6 +344,13 @@ set wire_hold_line [wire_hold_cells $wire_hold_margin $wire_hold_setup_floor {} 
   $func_sdc $stage_dir/drc.rpt $route_threads]
 puts "route: $wire_hold_line"
 
+# The same on OpenRCX's wires, which read the link banks' clocks later than the
+# router's extraction does (flow/common/openrcx_hold.tcl).
+set openrcx_lefs [kit_lef_files [concat $macro_masters [list $block_lefs]]]
+set openrcx_hold_line [openrcx_hold_cells $wire_hold_margin $wire_hold_setup_floor [lindex $hold_cells 0] \
+  $func_sdc $openrcx_lefs $stage_dir/openrcx $stage_dir/drc.rpt $route_threads]
+puts "route: $openrcx_hold_line"
+
 # One more pass after the repair's last routing, and no marker may remain.
 # A database with markers is kept under its own name for inspection, and the
 # stage stops without writing its result.
@@ -389,5 +397,8 @@ dict for {tap_name entry} $link_taps {
 set spare_pins [tap_register_pins clock_spare_tap]
 puts $stream [format "%-28s %+8.1f ps at SS from the top's registers, %d stages" "clock_spare_tap flops" \
   [spare_offset $spare_pins [top_register_pins $excluded]] [llength [chain_masters clock_spare_tap]]]
+foreach line [openrcx_summary $stage_dir/openrcx $openrcx_lefs] {
+  puts $stream $line
+}
 close $stream
 puts [exec cat $stage_dir/summary.rpt]
