@@ -302,6 +302,50 @@ foreach entry $patch_drives {
   }
 }
 
+# LONG NETS OF SPARE DRIVERS
+# A spare cell's output is a weak drive: the spare flop that holds unsat_seen
+# drove four loads over 120 um from its QN, and at SS its far loads reached
+# 321.1 ps of slew against the 320 ps limit (sign-off of commit dac8f91).
+# Such a net reaches the limit at about 120 um of wire; each changed net that a
+# used spare drives and whose pins span more than half of that (half-perimeter
+# of their box) is driven instead through the free spare buffer (BUFx2) nearest
+# to its driver: the driver feeds the buffer alone and the buffer every load.
+set buffer_span 60.0
+set buffered 0
+foreach source [dict keys $taken] {
+  set driver [dict get $taken $source]
+  set net [output_of $driver]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm getInst] ne $driver && [$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span <= $buffer_span || [llength $loads] == 0} {
+    continue
+  }
+  lassign [centre $driver] x y
+  set buffer [take_nearest free_gates buf $x $y]
+  dict set taken buffer:[$net getName] $buffer
+  lappend used [$buffer getName]
+  set buffered_net [output_of $buffer]
+  note_net $buffered_net
+  foreach iterm $loads {
+    rewire $iterm $buffered_net
+  }
+  rewire [$buffer findITerm A] $net
+  incr buffered
+  puts [format "a1: %s spans %.1f um to %d loads, driven through %s" [$net getName] $span [llength $loads] [$buffer getName]]
+}
+puts "a1: $buffered nets driven through spare buffers"
+
 # RECORD
 set stream [open $a1_dir/eco/used_spares.txt w]
 puts $stream "# Spare cells that the first metal revision uses."
