@@ -6,11 +6,11 @@ forestay_fec,core_area_um2,205556
 forestay_fec,die_area_um2,208012
 forestay_fec,excepted_endpoints,248
 forestay_fec,exceptions,12
-forestay_fec,hold_slack_ns,-0.001777
+forestay_fec,hold_slack_ns,0.006001
 forestay_fec,max_delays_ns,1
 forestay_fec,period_ns,1
 forestay_fec,power_mw,714.861
-forestay_fec,setup_slack_ns,0.139021
+forestay_fec,setup_slack_ns,0.137279
 forestay_fec,synth_cells,16991
 forestay_fec,timed_endpoints,28690
 forestay_fec,wire_length_um,336576
@@ -36,11 +36,11 @@ forestay_fec_north,core_area_um2,206729
 forestay_fec_north,die_area_um2,209196
 forestay_fec_north,excepted_endpoints,248
 forestay_fec_north,exceptions,12
-forestay_fec_north,hold_slack_ns,0.00146
+forestay_fec_north,hold_slack_ns,0.006001
 forestay_fec_north,max_delays_ns,1
 forestay_fec_north,period_ns,1
 forestay_fec_north,power_mw,715.396
-forestay_fec_north,setup_slack_ns,0.020283
+forestay_fec_north,setup_slack_ns,0.037192
 forestay_fec_north,synth_cells,16991
 forestay_fec_north,timed_endpoints,28690
 forestay_fec_north,wire_length_um,356359
