@@ -648,5 +648,45 @@ this table give the paths, causes and fixes.
      - n/a
      - n/a
      - base and north pass (skew 62.6 / 46.9 ps); metal revision fails the output link bank at FF (10.1 ps against 10) on its database read from DEF; ``r28_bank_pins.rst``
+   * - r29
+     - forestay_fec (``dac8f91``)
+     - route with the last hold cells on OpenRCX's wires, whole sign-off
+     - +137.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 208,013 um2 die
+     - ``SIGNOFF PASS`` (30 checks); ``r29_openrcx_hold.rst``
+   * - r29
+     - forestay_fec_north (``dac8f91``)
+     - late change ECO with the same step, whole sign-off
+     - +37.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 208,013 um2 die
+     - ``SIGNOFF PASS`` (31 checks); 726 instances changed; ``r29_openrcx_hold.rst``
+   * - r29
+     - forestay_fec_a1 (``c002f59``)
+     - metal revision with via resistance and spare buffers, whole sign-off
+     - +34.8
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 208,013 um2 die
+     - ``SIGNOFF PASS`` (30 checks, ``--record``); 45 spares, 4 spare buffers; ``r29_openrcx_hold.rst``
+   * - r29
+     - all configurations, flat
+     - own checks
+     - +37.3
+     - 0
+     - +4.1
+     - n/a
+     - n/a
+     - n/a
+     - all pass (skew 62.6 / 46.9 ps, metal revision 62.8 / 47.1 ps; output link bank +3.7 ps at FF in each); ``r29_openrcx_hold.rst``
 
 Function runs (``r04_function.rst``): the bench and the mutant draw, at both levels.

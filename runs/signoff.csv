@@ -15,20 +15,20 @@ forestay_fec,synth_cells,16991
 forestay_fec,timed_endpoints,28690
 forestay_fec,wire_length_um,336576
 forestay_fec_a1,bench_block_cycles,163
-forestay_fec_a1,cell_area_um2,3607.59
+forestay_fec_a1,cell_area_um2,3677.59
 forestay_fec_a1,coded_gbps,15.7055
-forestay_fec_a1,core_area_um2,205846
-forestay_fec_a1,die_area_um2,208308
-forestay_fec_a1,excepted_endpoints,228
+forestay_fec_a1,core_area_um2,205556
+forestay_fec_a1,die_area_um2,208012
+forestay_fec_a1,excepted_endpoints,252
 forestay_fec_a1,exceptions,16
-forestay_fec_a1,hold_slack_ns,0.00194
+forestay_fec_a1,hold_slack_ns,0.004886
 forestay_fec_a1,max_delays_ns,1
 forestay_fec_a1,period_ns,1
-forestay_fec_a1,power_mw,716.558
-forestay_fec_a1,setup_slack_ns,0.007232
-forestay_fec_a1,synth_cells,17123
-forestay_fec_a1,timed_endpoints,28632
-forestay_fec_a1,wire_length_um,349671
+forestay_fec_a1,power_mw,715.507
+forestay_fec_a1,setup_slack_ns,0.03484
+forestay_fec_a1,synth_cells,17255
+forestay_fec_a1,timed_endpoints,28696
+forestay_fec_a1,wire_length_um,360336
 forestay_fec_north,bench_block_cycles,163
 forestay_fec_north,cell_area_um2,3704.56
 forestay_fec_north,coded_gbps,15.7055
